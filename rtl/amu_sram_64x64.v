@@ -1,0 +1,29 @@
+// 64-word by 64-bit SRAM with one read and one write port.
+module amu_sram_64x64 (
+  input  wire          clk,
+  input  wire          scan_en,
+  input  wire          read_enable,
+  input  wire [5:0]   read_address,
+  output wire [63:0]   read_data,
+  input  wire          write_enable,
+  input  wire [5:0]   write_address,
+  input  wire [63:0]   write_data
+);
+
+  // Writes are held off during shift so that scan patterns leave the array alone.
+  wire write_allowed;
+  assign write_allowed = write_enable & ~scan_en;
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_allowed),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
