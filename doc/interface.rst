@@ -70,16 +70,12 @@ Order
 
 - Within a packet, elements execute in element order (0 to 3). Two elements of one packet to
   one word see each other's effect.
-- Packets that reach one bank execute on each word in the order of their arrival at the tile's
-  request pins. A packet's arrival is the edge at which the tile captures it.
-- Packets that arrive at different ports at the same edge and name a common word execute in
-  port order, port 0 first.
-- Packets that share no word may execute and respond in any order. Responses on one port may
+- Packets for one bank execute in the order of their arrival at the tile's request pins, on
+  every word and across all ports. A packet's arrival is the edge at which the tile captures it.
+- Packets for one bank that arrive at different ports at the same edge execute in port order,
+  port 0 first.
+- Packets for different banks may execute and respond in any order. Responses on one port may
   return in any order; the tag identifies them.
-
-A packet may overtake an older packet for the same bank from another port only when it names no
-word of any older packet that waits at that port for that bank. No packet is overtaken more than
-63 times.
 
 Tile ports
 ----------
@@ -146,8 +142,10 @@ Request credits
   high. It sends a flit only while it holds a credit, and each flit spends one.
 - The tile never refuses a flit. A flit sent while ``req<p>_ready`` is low is lost, with its
   credit.
-- ``req<p>_credit`` is high for one cycle each time an ingress entry of port p is freed, which is
-  when its packet leaves for its bank. It is high in at most one cycle for each flit.
+- An ingress entry of port p is freed when its packet leaves for its bank. ``req<p>_credit`` is
+  high for one cycle for each freed entry. Up to four entries of one port can be freed at one
+  edge. Credits are returned one a cycle, each after those of entries freed before it, so the
+  port is high in exactly one cycle for each flit.
 - At the end of a core reset the mesh stop, which shares ``rst_n``, holds no credits, and every
   packet held in the tile is lost. No response is returned for it.
 

@@ -1,0 +1,192 @@
+AMU tile design review
+======================
+
+The tile plan was checked before design work by working concrete cases through it: area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock and power plans
+and the design's own hazards. Each fault below was shown with its failing case, and the plan was
+then fixed. Rows 1 to 9 come from the first review of the plan, rows 10 to 12 from the second,
+and rows 13 to 21 were found while writing the AMU tile plan. Testbench runs are those of the
+top-level testbench, selected by ``+test=NAME``, and the models run under ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - 1
+     - Under the sustained workload each port needs about 0.9 response flits a cycle. A credit
+       spent at the grant comes back about seven cycles later, so four credits carry at most
+       4 / 7 = 57% and the banks settle between 57% and 80%.
+     - serious
+     - ``RSP_CREDITS`` = 12, from the credit loop counted at the mesh stop's credit timing,
+       which the interface document states.
+     - ``workload`` (``bank_accept_pct``), ``credits`` with a later credit return
+   * - 2
+     - Every packet writes each of the four result columns, so each column is 90% busy. With an
+       in-order result queue of two, a lane's head waits for a busy column while the column of
+       its next result idles, and queue models gave 55% to 88%. Freezing L1 to L3 would break
+       the fixed forward distances.
+     - serious
+     - Result queue of eight, issue at L0 only while the free entries exceed the elements in L1
+       to L3, oldest-first column arbiters by dispatch age.
+     - throughput model, ``workload``, lane Murphi model
+   * - 3
+     - Bank 2 completes one response for port 1. The top grants it, but a registered pending
+       mask still shows it in the next cycle, so a second grant spends a credit on an empty
+       list. Four such grants lock port 1.
+     - serious
+     - The bank reports each completion once on ``rsp_done_valid`` and ``rsp_done_port``. The
+       top counts them per bank and port and each grant decrements the count.
+     - ``latency`` with more isolated packets than credits on one port, protocol Murphi model
+   * - 4
+     - Four elements to one word issue over four cycles in one lane, so the latency is
+       13 + 3 = 16 of 16 and no stage can be added.
+     - serious
+     - Pending queue bypass and dispatch in one cycle, giving 12 cycles for distinct lanes and
+       15 for one lane.
+     - ``latency``, which includes a four-element packet to one word
+   * - 5
+     - The west edge carries 1,024 pass-through pins in a 38 um south band. M4 and M6 give
+       1,384 tracks there, 692 at two-track spacing, and the top routes only M7 over a bank.
+     - serious
+     - South band of 48 um, pins at one track on M4 and M6, 1,750 tracks and 59% used.
+     - floorplan check in CI, placed tile
+   * - 6
+     - Port 0 holds 40 packets for bank 1 ahead of A to word w. B to w arrives on port 1 five
+       cycles later, and round-robin allocation serves B about 75 cycles before A.
+     - serious
+     - Arrival stamps per bank. Each bank now takes only its oldest packet, so the order per
+       bank is strict (rows 11 and 13).
+     - ``collisions``, order check of the throughput model
+   * - 7
+     - ``rst_n`` rises and the mesh stop, holding 64 credits, sends in the first cycle while
+       the tile's synchronized reset is still asserted. The flit is dropped and its credit is
+       lost for good. The same holds between the top and a bank.
+     - serious
+     - Registered ``req<p>_ready``, ``rsp<q>_ready`` and bank ``req_ready``, low while the
+       logic behind the receiver is in reset, with credits counted from the cycle after ready
+       rises.
+     - ``core_reset``, ``reset_both``, each with an access in the first cycle after the reset
+   * - 8
+     - ``rst_n`` alone while a lane's result queue holds results. Push and pop are low, the
+       clock gate stays closed and the synchronous reset is never clocked in, so the stale
+       results later complete entries of the cleared assembly buffer.
+     - serious
+     - Every gated group that has a reset takes the reset into its gate enable.
+     - ``core_reset`` with full result queues, four-state reset check
+   * - 9
+     - The banks draw about 2.5 W/mm2 and the top carries all of it from the bumps. An
+       estimate scaled to that density gives about 2.0% at the top against the 1.7% that the
+       first split gave it, while a bank's own drop is about 0.3% against its 0.8%.
+     - minor
+     - The 2.5% limit is shared as 0.5% in the bank and 2.0% at the top, in the limits of each
+       level.
+     - ir check of sign-off at both levels
+   * - 10
+     - A one-round oldest-first allocator cannot reach 90% per bank. If ports choose first,
+       each offers its oldest head, which is the FIFO head, and the 65% of a plain FIFO
+       applies. If banks choose first, banks 0 and 1 may both pick port 0 and one idles
+       although port 1 holds a packet for it, which caps a bank near 1 - 0.75^4 = 68%.
+     - serious
+     - Iterative maximal allocation in four rounds, modelled before the RTL. The model then
+       showed it short as well (row 13).
+     - throughput model, ``workload``
+   * - 11
+     - Word W of bank 0 holds 0. Port 0 holds P for bank 1, then A, a compare-swap of W from 0
+       to 1. Port 1 later receives B, a compare-swap of W from 0 to 2. Port 0 sends P and in
+       that cycle bank 0 takes B, so B succeeds and A fails with W = 2, where arrival order
+       needs A to succeed and W = 1.
+     - serious
+     - A word-conflict eligibility rule that lets a packet pass at most one older entry at
+       another port. It was replaced by strict order per bank (row 13), under which A always
+       goes before B.
+     - ``collisions`` (the case swept over the backlog ahead of P and the gap before B),
+       protocol Murphi model, order check of the throughput model
+   * - 12
+     - A packet with an empty mask has no defined completion. After 64 of them the assembly
+       buffer is full and the bank hangs.
+     - serious
+     - A mask-0 packet returns a header-only response. Dispatch allocates its entry complete,
+       which needs room in the completion queue.
+     - ``opcodes`` with more than 64 mask-0 packets on a port
+   * - 13
+     - The four-round match with the word rule gives 64% to 65% per bank in the throughput
+       model. A bank's oldest packet often waits behind a head register that is refilling, and
+       then nothing may pass it. Also, a port that accepts the oldest of its proposals compares
+       stamps of different banks, which have no common order, and a packet that is not its
+       bank's oldest can be passed up to 63 times for each of three ports, 189 in all.
+     - serious
+     - Each bank takes its own oldest packet, with head and next registers for each list and
+       separate capture and refill paths for each port, 93% to 94% in the model with strict
+       arrival order per bank and no overtaking.
+     - throughput model, ``workload``, ``collisions``
+   * - 14
+     - With a port sending to up to four banks in one cycle, each port needs a capture path and
+       a refill path across the north band, 4,118 wires across its middle. A 122 um band in a
+       568 x 355 um tile carries about 3,350. A single shared path per port gave 89% in a model
+       variant.
+     - serious
+     - North band of 145 um, bank shaped at about 1.35:1, tile about 592 x 370 um at the
+       plan's bank area.
+     - floorplan check in CI, placed tile
+   * - 15
+     - Four packets of one element each, with masks 1, 2, 4 and 8, finish in the four columns
+       at one edge while a mask-0 packet is allocated. With one ``rsp_done`` a cycle and no
+       queue, four completions are lost and their responses are never granted.
+     - serious
+     - A completion queue that takes five completions a cycle and reports one. Column writes
+       wait while it lacks room.
+     - ``workload``, ``opcodes``
+   * - 16
+     - Port 0's head for bank 1 leaves at the edge that captures B, the next packet of that
+       list. A refill from the SRAM would read B's row at the edge that writes it, and the SRAM
+       returns unknown data.
+     - serious
+     - A packet that is the first or second of its list after this cycle's departure is loaded
+       from the capture path and never through the SRAM.
+     - ``workload``, whose SRAM models return unknown data on that collision
+   * - 17
+     - After an odd number of ``clear_counters`` writes a toggle holds 1. ``presetn`` alone
+       returns it to 0, the core's edge detector sees a change and clears every counter, which
+       an APB reset must not do.
+     - moderate
+     - The clear crosses as a pulse of one ``pclk`` cycle, whose idle value is 0.
+     - ``apb_reset`` with an odd number of clears before the reset
+   * - 18
+     - A read raises the snapshot request and the core copies and acknowledges. ``rst_n``
+       pulses low for 20 cycles. Leaving reset, the core sees the request still high and copies
+       again about 19 ns after the first acknowledge, while the APB side may load the data up
+       to 20 ns after it, so it samples a changing bus. Snapshot registers cleared by the reset
+       change at once.
+     - serious
+     - Snapshot registers take no reset. After a core reset the core answers only after it has
+       seen the request low, and the APB side ends a waiting read with ``apb_pslverr`` when it
+       sees the reset.
+     - ``core_reset`` with the reset in each cycle of a snapshot transfer, ``reset_both``
+   * - 19
+     - About 14,500 bank flops in 16 chains give 910 a chain, over the 900 target. About 23,400
+       top flops need 26 ``clk`` chains and one ``pclk`` chain, against the 16 of the interface
+       document.
+     - moderate
+     - None yet. The first synthesis recounts, and the chain counts and scan port widths rise
+       if it confirms.
+     - floorplan check in CI (chain lengths)
+   * - 20
+     - A port with a long list for one bank and short lists for the others sends two packets a
+       cycle but pulses one credit a cycle. A credit then comes back up to 63 cycles late, and a
+       mesh model that expects it within a few cycles flags a correct tile.
+     - minor
+     - None in the design, since the mesh stop loses no throughput. The bound is stated in the
+       AMU tile plan, section Credits.
+     - ``credits``
+   * - 21
+     - The throughput model returns a response credit seven cycles after its grant, where the
+       interface timing gives eight.
+     - minor
+     - None for the figures, since returns two and four cycles later still give 94%. The
+       model is to follow the interface timing.
+     - throughput model cases with a later return, ``credits``
