@@ -1,0 +1,61 @@
+# DESIGN
+set design amu_bank
+set platform $::env(FLOW_HOME)/platforms/asap7
+set cell_flavors {L SL}
+set macro_cells {fakeregfile_128x64 fakeregfile_64x64}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set scan_buffer_cell BUFx4_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# FLOORPLAN
+set start_utilization 0.56
+set height_over_width 1.47
+set core_margin 0.54
+set macro_halo 2.0
+set row_height 0.27
+set site_width 0.054
+set macro_y_step 0.048            ;# M4 pitch, keeps the macro pins on tracks
+set min_row_channel 14.0          ;# narrower rows beside a macro get no taps
+set min_pin_channel 5.0
+set tie_separation 1.0
+
+# Lane SRAMs carry the lane number in their name; the rest are told apart by master
+set lane_count 8
+set lane_macro_pattern {lane[^0-9]*([0-9]+)}
+set pending_macro_cell fakeregfile_128x64
+set pending_macro_count 5
+set assembly_macro_cell fakeregfile_64x64
+set assembly_macro_count 5
+
+# PINS
+set north_pin_layer M5
+set south_pin_layer M5
+set request_ports {req_valid req_port* req_flit* req_ready req_credit}
+set response_ports {rsp_done_valid rsp_done_port* rsp_grant_valid rsp_grant_port* rsp_valid rsp_port* rsp_flit*}
+set south_control_ports {rst_n scan_en test_mode spare_out*}
+
+# POWER
+set tap_distance 25.0
+set rail_width 0.018
+set m5_strap {0.12 0.072 2.7 0.300}     ;# width spacing pitch offset; 2.7 um halves the drop of 5.4
+set m6_strap {0.288 0.096 5.4 0.513}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set clock_wire_layer M5
+set rcx_rules $platform/rcx_patterns.rules      ;# for extraction once routed
+
+# SCAN
+set scan_chains 16
+set scan_max_flops 900
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_first_bit 0
+set scan_sync_pattern {(^|\.)stage1($|[^0-9A-Za-z_])}
+set scan_swap_map {{^DFFHQNx([123])_} {SDFHx\1_}}
+
+# PLACEMENT
+set place_density 0.62
