@@ -125,11 +125,11 @@ port                  dir    width  function
 ``apb_pslverr``       out    1      transfer error, valid with ``apb_pready``
 ``scan_en``           in     1      scan shift enable
 ``test_mode``         in     1      held high in test, low in function
-``scan_in``           in     80     one bit for each scan chain
-``scan_out``          out    80     one bit for each scan chain
+``scan_in``           in     112    one bit for each scan chain
+``scan_out``          out    112    one bit for each scan chain
 ====================  =====  =====  =============================================================
 
-Scan bits [15:0] are the top level's chains, and bits [16+16b+c] are chain c of bank b. The pass
+Scan bits [31:0] are the top level's 32 chains, and bits [32+20b+c] are chain c of bank b. The pass
 stages are not reset, so ``pass_*_out`` is unknown until data has passed. ``scan_en`` and
 ``test_mode`` are held low in function.
 
@@ -266,8 +266,8 @@ port                     dir    width  function
 ``spare_out``            out    2      tied low in the base revision
 ``scan_en``              in     1      scan shift enable
 ``test_mode``            in     1      test mode
-``scan_in``              in     16     one bit for each scan chain
-``scan_out``             out    16     one bit for each scan chain
+``scan_in``              in     20     one bit for each scan chain
+``scan_out``             out    20     one bit for each scan chain
 =======================  =====  =====  =====================================================
 
 - The top holds 128 credits for each bank from the cycle after it first samples ``req_ready``
