@@ -39,3 +39,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset enters through its own amu_reset_sync"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
