@@ -13,7 +13,6 @@
   "rtl/amu_lane_fifo.v",
   "rtl/amu_pass_stage.v",
   "rtl/amu_pending_queue.v",
-  "rtl/amu_request_allocator.v",
   "rtl/amu_request_switch.v",
   "rtl/amu_reset_sync.v",
   "rtl/amu_response_switch.v",

@@ -35,7 +35,6 @@
    "rtl/amu_apb_regs.v",
    "rtl/amu_ingress.v",
    "rtl/amu_pass_stage.v",
-   "rtl/amu_request_allocator.v",
    "rtl/amu_request_switch.v",
    "rtl/amu_response_switch.v",
    "rtl/amu_tile.v",

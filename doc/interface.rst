@@ -166,9 +166,10 @@ Response credits
 Latency
 -------
 
-Latency is counted from the edge at which the tile captures a request (the end of the cycle in
-which ``req<p>_valid`` is high) to the edge at which it launches the response (the start of the
-first cycle in which ``rsp<q>_valid`` is high for that packet).
+Latency is the number of cycles from the cycle in which ``req<p>_valid`` is high for a request
+to the first cycle in which ``rsp<q>_valid`` is high for its response. It counts the capture
+edge, the launch edge and every edge between them, so a response launched n edges after the
+capture edge has a latency of n + 1.
 
 ===============================================  ===========
 packet, with no other traffic                      cycles
