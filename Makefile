@@ -11,9 +11,19 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 
-.PHONY: all lint bench ci signoff clean
+.PHONY: all lint bench ci ci-function ci-bank ci-tile design-json signoff clean
 
 all: place-bank place-tile
+
+SIGNOFF_JOBS ?= 4
+BANK_PLACED := $(BUILD)/bank/pnr/4_place
+TILE_PLACED := $(BUILD)/tile/pnr/3_2_place
+
+# DESIGN DESCRIPTIONS
+# design.json and designs/bank.json are written by scripts/design_json.py; CI fails when the
+# committed copies differ from what the script writes.
+design-json:
+	python3 scripts/design_json.py
 
 # RTL LINT
 lint:
@@ -22,10 +32,41 @@ lint:
 
 # FUNCTION
 bench:
-	signoff run signoff/tile.toml --only lock,design,bench --out $(BUILD)/signoff/tile.bench
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/tile.bench
 
-ci:
-	.ci/checks
+# PLACED NETLISTS
+# The equivalence check compares the netlist of the last layout stage with the RTL.
+$(BANK_PLACED).v: $(BANK_PLACED).def flow/scripts/write_netlist.tcl
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_splash -exit flow/scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+$(TILE_PLACED).v: $(TILE_PLACED).def flow/scripts/write_netlist.tcl
+	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_EXTRA_LEFS=$(BUILD)/bank/views/amu_bank.lef \
+	  openroad -no_splash -exit flow/scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+# CONTINUOUS INTEGRATION
+ci: ci-function ci-bank ci-tile
+
+ci-function:
+	python3 scripts/design_json.py --check
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bank.function
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/tile.function
+
+ci-bank:
+	$(MAKE) place-bank
+	$(MAKE) check-bank
+	$(MAKE) $(BANK_PLACED).v
+	$(MAKE) eqcheck-bank BANK_EQ_NETLIST=$(BANK_PLACED).v
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_PLACED).def --out $(BUILD)/signoff/bank.early
+
+ci-tile:
+	$(MAKE) views-bank
+	$(MAKE) place-tile
+	$(MAKE) check-tile
+	$(MAKE) $(TILE_PLACED).v
+	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=$(TILE_PLACED).v
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_PLACED).def --out $(BUILD)/signoff/tile.early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,6 +3,7 @@
 import glob
 import json
 import os
+import sys
 
 BANK_MODULES = [
     "amu_bank", "amu_bank_input", "amu_pending_queue", "amu_dispatch", "amu_lane",
@@ -26,13 +27,20 @@ def module_of(path):
     return os.path.splitext(os.path.basename(path))[0]
 
 
-def write(path, description):
+def write(path, description, check):
     ordered = {key: description[key] for key in KEY_ORDER if key in description}
+    text = json.dumps(ordered, indent=1) + "\n"
+    if check:
+        with open(path) as handle:
+            if handle.read() != text:
+                raise SystemExit(path + " differs from what scripts/design_json.py writes")
+        return
     with open(path, "w") as handle:
-        handle.write(json.dumps(ordered, indent=1) + "\n")
+        handle.write(text)
 
 
 def main():
+    check = "--check" in sys.argv[1:]
     rtl = sorted(glob.glob("rtl/*.v"))
     bank = [path for path in rtl if module_of(path) in BANK_MODULES]
     missing = sorted(set(BANK_MODULES) - {module_of(path) for path in bank})
@@ -58,7 +66,7 @@ def main():
                      "seconds": 40, "plusargs": plusargs}
     tile["macros"] = ["fakeregfile_64x64", "fakeregfile_128x64", "amu_bank"]
     tile["flow"] = {"config": "tools/pnr_tile.mk", "sdc": ["constraints/tile_func.sdc"]}
-    write("design.json", tile)
+    write("design.json", tile, check)
 
     bank_design = dict(common, top="amu_bank", files=bank)
     bank_design["bench"] = {"top": "amu_tile_tb", "files": rest + BENCH_FILES, "inc": [],
@@ -66,7 +74,7 @@ def main():
                             "plusargs": plusargs}
     bank_design["macros"] = ["fakeregfile_64x64", "fakeregfile_128x64"]
     bank_design["flow"] = {"config": "tools/pnr.mk", "sdc": ["constraints/bank_func.sdc"]}
-    write("designs/bank.json", bank_design)
+    write("designs/bank.json", bank_design, check)
 
 
 if __name__ == "__main__":
