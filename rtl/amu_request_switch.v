@@ -233,7 +233,7 @@ module amu_request_switch (
       assign any_front = |valid;
       assign bank_granted[b] = |(take_front | take_input);
 
-      // Crossbar register above bank b.
+      // Crossbar register above bank b
       reg [1:0]   port;
       reg [351:0] flit;
       reg [351:0] selected;

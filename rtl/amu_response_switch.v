@@ -47,9 +47,9 @@ module amu_response_switch (
   end
 
   // REQUESTS
-  // A response can be granted in the cycle in which its report arrives, which the latency
-  // table of the interface needs. The count takes the report and the grant at the same edge,
-  // so a response is never granted twice.
+  // A response can be granted in the cycle in which its report arrives, to save a cycle of
+  // latency. The count takes the report and the grant at the same edge, so a response is
+  // never granted twice.
   reg  [111:0] done_count;                   // [7*(4*bank + port)]
   reg  [15:0]  credit_count;                 // [4*port]
   reg  [3:0]   credit_loaded;
