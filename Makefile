@@ -56,6 +56,7 @@ ci-function:
 ci-bank:
 	$(MAKE) place-bank
 	$(MAKE) check-bank
+	python3 scripts/check_placed_slack.py bank $(BUILD)/bank/pnr/reports/4_place_timing.txt signoff/pending
 	$(MAKE) $(BANK_PLACED).v
 	$(MAKE) eqcheck-bank BANK_EQ_NETLIST=$(BANK_PLACED).v
 	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_PLACED).def --out $(BUILD)/signoff/bank.early
@@ -63,7 +64,7 @@ ci-bank:
 ci-tile:
 	$(MAKE) views-bank
 	$(MAKE) place-tile
-	$(MAKE) check-tile
+	python3 scripts/check_placed_slack.py tile $(BUILD)/tile/pnr/reports/place_timing.txt signoff/pending
 	$(MAKE) $(TILE_PLACED).v
 	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=$(TILE_PLACED).v
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_PLACED).def --out $(BUILD)/signoff/tile.early

@@ -98,3 +98,13 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
+
+[[allow]]
+what = "unread_input"
+names = ["req_flit[42]", "req_flit[43]", "req_flit[44]", "req_flit[45]", "req_flit[46]", "req_flit[47]", "req_flit[122]", "req_flit[123]", "req_flit[124]", "req_flit[125]", "req_flit[126]", "req_flit[127]", "req_flit[202]", "req_flit[203]", "req_flit[204]", "req_flit[205]", "req_flit[206]", "req_flit[207]", "req_flit[282]", "req_flit[283]", "req_flit[284]", "req_flit[285]", "req_flit[286]", "req_flit[287]", "req_flit[26]", "req_flit[27]", "req_flit[28]", "req_flit[29]", "req_flit[30]", "req_flit[31]", "req_flit[8]", "req_flit[9]"]
+reason = "address bits [15:10] of each element, the reserved header bits and the bank field are ignored by the bank, as the interface document's request format states"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_flit[25]", "rsp_flit[26]", "rsp_flit[27]", "rsp_flit[28]", "rsp_flit[29]", "rsp_flit[30]", "rsp_flit[31]", "spare_out[1]"]
+reason = "the reserved response header bits read 0 and spare_out[1] is an ECO spare output tied low in the base revision"

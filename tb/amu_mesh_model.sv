@@ -3,8 +3,12 @@ package amu_mesh_pkg;
   import amu_ref_pkg::*;
 
   class amu_mesh_model;
-    localparam int READY_ONSET = 4;   // edges for rst_n to reach the ready registers
-    localparam int READY_RISE = 8;    // edges from the release of rst_n to ready
+    // Behind two synchronizer stages and its own register, req_ready is first sampled low at
+    // the fourth edge that sees rst_n low, and first sampled high at the third edge after the
+    // first one that sees it high again. With test_mode high the pin drives the reset, so both
+    // figures are two edges shorter.
+    int       ready_onset;
+    int       ready_rise;
     localparam int DUE_SLOTS = 256;
 
     // REQUEST SIDE
@@ -15,7 +19,12 @@ package amu_mesh_pkg;
     longint   ready_edge [PORTS];
     longint   first_send [PORTS];
     bit       ready_fault [PORTS];
+    bit       ready_before [PORTS];    // req_ready was high when the core reset began
     int       flits_sent [PORTS];
+    int       credit_pulses [PORTS];   // req_credit pulses since power-up
+    bit       lost_armed [PORTS];      // send lost_flit while req_ready is still low
+    request_t lost_flit [PORTS];
+    longint   last_pulse [PORTS];
 
     // RESET
     bit       in_reset;
@@ -26,6 +35,7 @@ package amu_mesh_pkg;
     int       credit_delay [PORTS];    // 1 is the interface document's timing
     int       credit_jitter [PORTS];   // random extra delay, up to this many cycles
     bit       hold [PORTS];            // withhold every credit while set
+    int       hold_allow [PORTS];      // credits still let through while held
     int       backlog [PORTS];
     int       due [PORTS][DUE_SLOTS];
     int       due_total [PORTS];
@@ -37,6 +47,7 @@ package amu_mesh_pkg;
     // OUTPUTS FOR THE CYCLE THAT STARTS AT THIS EDGE
     bit       req_valid [PORTS];
     request_t req_flit [PORTS];
+    bit       req_lost [PORTS];        // the flit is sent while req_ready is low
     bit       rsp_credit [PORTS];
     bit       rsp_ready [PORTS];
     bit       accepted [PORTS];
@@ -49,6 +60,7 @@ package amu_mesh_pkg;
     int       window_no_rsp_credit [PORTS];
 
     function new();
+      set_test_mode(1'b0);
       in_reset = 1'b1;
       reset_edges = 0;
       release_edge = 0;
@@ -58,12 +70,22 @@ package amu_mesh_pkg;
         credit_delay[p] = 1;
         credit_jitter[p] = 0;
         hold[p] = 1'b0;
+        hold_allow[p] = 0;
+        ready_before[p] = 1'b0;
+        lost_armed[p] = 1'b0;
         flits_sent[p] = 0;
+        credit_pulses[p] = 0;
+        last_pulse[p] = -1;
         window_sent[p] = 0;
         window_no_credit[p] = 0;
         window_no_rsp_credit[p] = 0;
         clear_port(p);
       end
+    endfunction
+
+    function void set_test_mode(bit on);
+      ready_onset = on ? 2 : 4;
+      ready_rise = on ? 1 : 3;
     endfunction
 
     function void clear_port(int p);
@@ -82,6 +104,7 @@ package amu_mesh_pkg;
       rsp_ready_edge[p] = -1;
       req_valid[p] = 1'b0;
       req_flit[p] = '0;
+      req_lost[p] = 1'b0;
       rsp_credit[p] = 1'b0;
       rsp_ready[p] = 1'b0;
       accepted[p] = 1'b0;
@@ -124,6 +147,11 @@ package amu_mesh_pkg;
       return 1'b1;
     endfunction
 
+    // Response credits that the tile holds, counting pulses on their way to it.
+    function int tile_credits(int p);
+      return RSP_CREDITS - tile_sent[p] + tile_usable[p] + pulses[p].size();
+    endfunction
+
     // Credits at rest: the mesh holds all 64 and the tile all 12 of every port.
     function void check_credits_home();
       for (int p = 0; p < PORTS; p++) begin
@@ -149,10 +177,18 @@ package amu_mesh_pkg;
         in_reset = 1'b1;
         reset_edges++;
         for (int p = 0; p < PORTS; p++) begin
-          if (reset_edges > READY_ONSET && ready_in[p])
+          if (reset_edges == 1)
+            ready_before[p] = ready_seen[p] && !ready_fault[p];
+          if (reset_edges >= ready_onset && ready_in[p])
             amu_report::fail($sformatf("port %0d: req_ready high %0d edges into the core reset",
                                        p, reset_edges));
-          if (reset_edges > READY_ONSET && valid_in[p])
+          if (reset_edges < ready_onset && ready_before[p] && !ready_in[p])
+            amu_report::fail($sformatf("port %0d: req_ready low %0d edges into the core reset, before the reset reached it",
+                                       p, reset_edges));
+          if (reset_edges >= ready_onset && credit_in[p])
+            amu_report::fail($sformatf("port %0d: req_credit pulse %0d edges into the core reset",
+                                       p, reset_edges));
+          if (reset_edges >= ready_onset && valid_in[p])
             amu_report::fail($sformatf("port %0d: response flit %0d edges into the core reset",
                                        p, reset_edges));
           clear_port(p);
@@ -170,13 +206,17 @@ package amu_mesh_pkg;
           if (credit_in[p])
             amu_report::fail($sformatf("port %0d: req_credit pulse before req_ready rose", p));
           if (ready_in[p]) begin
+            if (edge_number - release_edge < ready_rise)
+              amu_report::fail($sformatf("port %0d: req_ready high %0d edges after rst_n rose, before the reset left port %0d",
+                                         p, edge_number - release_edge, p));
             ready_seen[p] = 1'b1;
             ready_edge[p] = edge_number;
             credits[p] = REQ_CREDITS;
+            lost_armed[p] = 1'b0;
           end
-          else if (edge_number - release_edge == READY_RISE)
+          else if (edge_number - release_edge == ready_rise)
             amu_report::fail($sformatf("port %0d: req_ready still low %0d edges after rst_n rose",
-                                       p, READY_RISE));
+                                       p, ready_rise));
         end
         else begin
           if (!ready_in[p] && !ready_fault[p]) begin
@@ -185,6 +225,8 @@ package amu_mesh_pkg;
           end
           if (credit_in[p]) begin
             credits[p]++;
+            credit_pulses[p]++;
+            last_pulse[p] = edge_number;
             if (credits[p] > REQ_CREDITS)
               amu_report::fail($sformatf("port %0d: req_credit pulse with no flit outstanding", p));
           end
@@ -211,6 +253,15 @@ package amu_mesh_pkg;
             first_send[p] = edge_number;
         end
 
+        // A flit in the cycle that ends at the edge before req_ready rises must be dropped.
+        req_lost[p] = 1'b0;
+        if (!ready_seen[p] && lost_armed[p] && edge_number - release_edge == ready_rise - 2) begin
+          req_valid[p] = 1'b1;
+          req_flit[p] = lost_flit[p];
+          req_lost[p] = 1'b1;
+          lost_armed[p] = 1'b0;
+        end
+
         // RESPONSE FLITS
         // A pulse driven in cycle n is spent at the earliest in cycle n + 2, so the
         // flit that it pays for leaves the output register in cycle n + 3 or later.
@@ -220,7 +271,7 @@ package amu_mesh_pkg;
         end
         if (valid_in[p]) begin
           if (!rsp_ready[p]) begin
-            if (reset_edges > READY_ONSET)
+            if (reset_edges > ready_onset)
               amu_report::fail($sformatf("port %0d: response flit while rsp_ready is low", p));
           end
           else begin
@@ -247,10 +298,12 @@ package amu_mesh_pkg;
         due_total[p] -= due[p][edge_number % DUE_SLOTS];
         due[p][edge_number % DUE_SLOTS] = 0;
         rsp_credit[p] = 1'b0;
-        if (!hold[p] && backlog[p] > 0) begin
+        if ((!hold[p] || hold_allow[p] > 0) && backlog[p] > 0) begin
           rsp_credit[p] = 1'b1;
           backlog[p]--;
           pulses[p].push_back(edge_number);
+          if (hold[p])
+            hold_allow[p]--;
         end
 
         if (!rsp_ready[p])

@@ -144,6 +144,20 @@ package amu_scoreboard_pkg;
       end
     endfunction
 
+    // DIRECTED CHECKS
+    // A result that a directed case predicts by hand, beside the model's own check.
+    function void expect_result(int port, int tag, int element, bit [63:0] expected, string what);
+      response_t flit;
+      if (!observed.exists(key(port, tag))) begin
+        amu_report::fail($sformatf("%s: no response seen for port %0d tag %0d", what, port, tag));
+        return;
+      end
+      flit = observed[key(port, tag)];
+      if (flit[32 + 64 * element +: 64] !== expected)
+        amu_report::fail($sformatf("%s: port %0d tag %0d element %0d returned %0d, expected %0d",
+                                   what, port, tag, element, flit[32 + 64 * element +: 64], expected));
+    endfunction
+
     // Every packet held in the tile is lost, and its words may be partly updated.
     function void core_reset();
       foreach (outstanding[k])

@@ -37,6 +37,7 @@ module amu_tile_tb;
 
   // DUT SIGNALS
   logic [3:0]   req_valid;
+  logic [3:0]   req_lost;      // bench only: the flit is sent while req_ready is low
   logic [351:0] req_flit [PORTS];
   wire  [3:0]   req_ready;
   wire  [3:0]   req_credit;
@@ -61,8 +62,8 @@ module amu_tile_tb;
 
   logic         scan_en;
   logic         test_mode;
-  logic [79:0]  scan_in;
-  wire  [79:0]  scan_out;
+  logic [111:0] scan_in;
+  wire  [111:0] scan_out;
 
   amu_tile dut (
     .clk           (clk),
@@ -141,6 +142,7 @@ module amu_tile_tb;
     pclk_count = 0;
     watchdog_cycles = 100000;
     req_valid = '0;
+    req_lost = '0;
     rsp_ready = '0;
     rsp_credit = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -257,7 +259,7 @@ module amu_tile_tb;
     check_pass_through();
 
     for (int p = 0; p < PORTS; p++)
-      if (req_valid[p] === 1'b1)
+      if (req_valid[p] === 1'b1 && !req_lost[p])
         scoreboard.request(p, req_flit[p], cycle);
 
     for (int p = 0; p < PORTS; p++) begin
@@ -277,6 +279,7 @@ module amu_tile_tb;
     for (int p = 0; p < PORTS; p++) begin
       req_valid[p] <= mesh.req_valid[p];
       req_flit[p] <= mesh.req_flit[p];
+      req_lost[p] <= mesh.req_lost[p];
       rsp_credit[p] <= mesh.rsp_credit[p];
       rsp_ready[p] <= mesh.rsp_ready[p];
     end
@@ -389,6 +392,7 @@ module amu_tile_tb;
   int       traffic_empty_percent;
   int       traffic_partial_percent;
   int       traffic_bank0_percent;
+  int       traffic_bank_shift;    // port p sends to bank (p + shift) % 4 alone, when not negative
   int       hot_words [$];
 
   task automatic traffic_defaults();
@@ -402,6 +406,7 @@ module amu_tile_tb;
     traffic_empty_percent = 0;
     traffic_partial_percent = 0;
     traffic_bank0_percent = 0;
+    traffic_bank_shift = -1;
     hot_words.delete();
   endtask
 
@@ -433,6 +438,8 @@ module amu_tile_tb;
     bit [3:0][15:0] address;
     bit [3:0][63:0] operand;
     bank = random_bank();
+    if (traffic_bank_shift >= 0)
+      bank = (p + traffic_bank_shift) % BANKS;
     opcode = $urandom_range(2);
     if ($urandom_range(99) < traffic_undefined_percent)
       opcode = $urandom_range(15, 3);
@@ -517,6 +524,24 @@ module amu_tile_tb;
             return 1'b0;
     return 1'b1;
   endfunction
+
+  // Waits until the given ports hold no request credit and have had no req_credit pulse for
+  // 50 cycles, which with their response credits withheld means that nothing drains.
+  task automatic wait_stalled(bit [3:0] ports, string what);
+    bit moving;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      moving = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && (mesh.credits[p] != 0 || cycle - mesh.last_pulse[p] < 50))
+          moving = 1'b1;
+    end while (moving && waited < 2000);
+    if (moving)
+      amu_report::fail($sformatf("%s: ports %b still moving after %0d cycles", what, ports, waited));
+  endtask
 
   // RESETS
   task automatic wait_ready(string what);
@@ -773,13 +798,18 @@ module amu_tile_tb;
     amu_report::fail($sformatf("%s: STATUS did not read 0x1 (last %h, pslverr %b)", what, value, error));
   endtask
 
-  // First-cycle packets after a core reset, to words that no lost packet named.
+  // First-cycle packets after a core reset, to words that no lost packet named. Each port
+  // also sends one flit in the cycle before req_ready rises, which the tile must drop.
   task automatic queue_first_packets(int first);
     for (int p = 0; p < PORTS; p++) begin
       int bank;
       int index;
       bank = (p + 1) % BANKS;
       index = first + 4 * p;
+      mesh.lost_flit[p] = make_request(0, 4'($urandom_range(15, 1)), p, 65535,
+                                       addresses(index + 2, index + 2, index + 2, index + 2),
+                                       operands(64'h100, 64'h1000, 64'h10000, 64'h100000), 6'd0);
+      mesh.lost_armed[p] = 1'b1;
       void'(send(p, 0, 4'hF, bank, addresses(index, index + 1, index + 2, index + 3),
                  operands(64'd1, 64'd2, 64'd3, 64'd4)));
       void'(send(p, 2, 4'h3, p, addresses(index, index, 0, 0),
@@ -847,7 +877,12 @@ module amu_tile_tb;
         finish_run();
       end
     end
-    wait_cycles(5);
+
+    // A second grant of one completed response would show within a few cycles.
+    wait_cycles(8);
+    if (scoreboard.responses != answered + 1)
+      amu_report::fail($sformatf("port %0d tag %0d: %0d responses to one isolated packet",
+                                 p, tag, scoreboard.responses - answered));
   endtask
 
   task automatic latency_shape(int p, int shape, int bank);
@@ -884,6 +919,22 @@ module amu_tile_tb;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 2 * RSP_CREDITS; i++)
         latency_shape(p, (i % 2 == 0) ? 1 : 0, (i + p) % BANKS);
+
+    // With credits withheld, a single packet while the tile holds exactly two credits for
+    // its port, and another while it holds one. Each gets exactly one response.
+    for (int p = 0; p < PORTS; p++) begin
+      mesh.hold[p] = 1'b1;
+      for (int i = 0; mesh.tile_credits(p) > 2; i++)
+        latency_shape(p, (i % 2 == 0) ? 4 : 7, (i + p + 1) % BANKS);
+      for (int held = 2; held > 0; held--) begin
+        latency_shape(p, (held == 2) ? 2 : 5, (p + held) % BANKS);
+        if (mesh.tile_credits(p) != held - 1)
+          amu_report::fail($sformatf("port %0d: tile holds %0d response credits after one response with %0d, expected %0d",
+                                     p, mesh.tile_credits(p), held, held - 1));
+      end
+      mesh.hold[p] = 1'b0;
+      wait_cycles(RSP_CREDITS + 4);
+    end
     scoreboard.check_latency = 1'b0;
 
     read_words(4'hF, 0, 64);
@@ -926,10 +977,183 @@ module amu_tile_tb;
     void'(send(p, opcode, mask, bank, addresses(i0, i1, i2, i3), operand));
   endfunction
 
+  // DIRECTED CASES
+  // Port p sends to bank p alone, so four cases run side by side and each stays uncontended.
+  // A min-reduce of 0 clears the words of a case CASE_SETUP cycles ahead of it, and the case's
+  // single-element packets then arrive at exact offsets. Each packet takes the fixed latency,
+  // which the scoreboard checks, so the lane issues the elements at the spacing of arrival.
+  localparam int CASE_SETUP = 20;
+
+  int        case_count [PORTS];
+  int        case_offset [PORTS][4];
+  int        case_opcode [PORTS][4];
+  int        case_index [PORTS][4];
+  bit [63:0] case_operand [PORTS][4];
+  bit [63:0] case_expected [PORTS][4];
+  int        case_tag [PORTS][4];
+  string     case_name [PORTS];
+
+  initial
+    foreach (case_count[p])
+      case_count[p] = 0;
+
+  function automatic void case_element(int p, int offset, int opcode, int index, bit [63:0] operand,
+                                       bit [63:0] expected);
+    int i;
+    i = case_count[p];
+    case_offset[p][i] = offset;
+    case_opcode[p][i] = opcode;
+    case_index[p][i] = index;
+    case_operand[p][i] = operand;
+    case_expected[p][i] = expected;
+    case_count[p]++;
+  endfunction
+
+  // Element i of a case sits at element position (i + p) % 4 of its packet, so every result
+  // column is used.
+  task automatic run_cases();
+    longint start;
+    start = cycle + 4;
+    scoreboard.keep_observed = 1'b1;
+    scoreboard.check_latency = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      bit [3:0]       mask;
+      bit [3:0][15:0] address;
+      if (case_count[p] == 0)
+        continue;
+      mask = '0;
+      address = '0;
+      for (int i = 0; i < case_count[p]; i++) begin
+        mask[i] = 1'b1;
+        address[i] = word_address(case_index[p][i]);
+      end
+      void'(send(p, 1, mask, p, address, '0, start));
+      for (int i = 0; i < case_count[p]; i++) begin
+        bit [3:0][63:0] operand;
+        int             e;
+        e = (i + p) % ELEMENTS;
+        address = addresses($urandom, $urandom, $urandom, $urandom);
+        address[e] = word_address(case_index[p][i]);
+        operand = operands(random64(), random64(), random64(), random64());
+        operand[e] = case_operand[p][i];
+        case_tag[p][i] = send(p, case_opcode[p][i], 4'(1 << e), p, address, operand,
+                              start + CASE_SETUP + case_offset[p][i]);
+      end
+    end
+    wait_drain(400, "directed cases");
+    scoreboard.check_latency = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < case_count[p]; i++)
+        scoreboard.expect_result(p, case_tag[p][i], (i + p) % ELEMENTS, case_expected[p][i],
+                                 $sformatf("%s, element %0d", case_name[p], i));
+      case_count[p] = 0;
+    end
+    scoreboard.observed.delete();
+    scoreboard.keep_observed = 1'b0;
+  endtask
+
+  // Up to four cases at once, one for each port.
+  int case_port;
+
+  task automatic next_case(string name);
+    if (case_port == PORTS) begin
+      run_cases();
+      case_port = 0;
+    end
+    case_name[case_port] = name;
+  endtask
+
+  task automatic finish_cases();
+    if (case_port > 0)
+      run_cases();
+    case_port = 0;
+  endtask
+
+  task automatic same_word_cases();
+    int lane;
+    int first;
+    int second;
+    case_port = 0;
+
+    // Two fetch-adds to one word, d cycles apart. At d = 3 the second read meets the first
+    // one's write, so its operand must come from the three-ahead forward.
+    for (int d = 1; d <= 5; d++) begin
+      next_case($sformatf("fetch-adds %0d cycles apart", d));
+      lane = (d + case_port) % LANES;
+      first = 8 * (16 + d) + lane;
+      case_element(case_port, 0, 0, first, 5, 0);
+      case_element(case_port, d, 0, first, 7, 5);
+      case_port++;
+      next_case($sformatf("fetch-add and compare-swap %0d cycles apart", d));
+      case_element(case_port, 0, 0, first + 1, 100, 0);
+      case_element(case_port, d, 2, first + 1, {32'd33, 32'd100}, 100);
+      case_element(case_port, d + 1, 0, first + 1, 1, 33);
+      case_port++;
+    end
+
+    // Three elements to one word at 0, d1 and d1 + d2. At d1 = 2, d2 = 1 the third has
+    // forwards one and three ahead and must take the newer.
+    for (int d1 = 1; d1 <= 3; d1++)
+      for (int d2 = 1; d2 <= 3; d2++) begin
+        next_case($sformatf("three elements at 0, %0d and %0d", d1, d1 + d2));
+        lane = (d1 + 3 * d2) % LANES;
+        first = 8 * (24 + 3 * d1 + d2) + lane;
+        case_element(case_port, 0, 0, first, 100, 0);
+        case_element(case_port, d1, 2, first, {32'd77, 32'd100}, 100);
+        case_element(case_port, d1 + d2, 1, first, 50, 77);
+        case_port++;
+      end
+
+    // Two words that differ in one address bit, d cycles apart, and the first word once more.
+    // Bits 3 to 9 keep the lane, so the second element must not take the first one's forward.
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      for (int d = 1; d <= 3; d++) begin
+        next_case($sformatf("words differing in address bit %0d, %0d cycles apart", bit_index, d));
+        first = 8 * (40 + 2 * bit_index + d % 2) + (bit_index + d) % LANES;
+        second = first ^ (1 << bit_index);
+        case_element(case_port, 0, 0, first, 11, 0);
+        case_element(case_port, d, 0, second, 13, 0);
+        case_element(case_port, d + 1, 0, first, 17, 11);
+        case_element(case_port, d + 2, 0, second, 19, 13);
+        case_port++;
+      end
+    finish_cases();
+  endtask
+
+  // Column pressure. The four ports send packets of four elements to one bank back to back.
+  // Element 0 rotates over lanes 1 to 4, lane 0 takes one of elements 1 to 3 of every packet
+  // and so issues in every cycle, and the other two go to lanes 1 to 4 at random. Every result
+  // column is then busy, lane results wait for their columns and the result queues close the
+  // issue gate. No result may be lost or reordered.
+  task automatic column_pressure(int bank, int count);
+    for (int k = 0; k < count; k++) begin
+      int             lane [ELEMENTS];
+      int             opcode;
+      int             victim;
+      bit [3:0][15:0] address;
+      bit [3:0][63:0] operand;
+      victim = 1 + k % 3;
+      lane[0] = 1 + k % 4;
+      for (int e = 1; e < ELEMENTS; e++)
+        lane[e] = (e == victim) ? 0 : $urandom_range(4, 1);
+      opcode = $urandom_range(2);
+      for (int e = 0; e < ELEMENTS; e++) begin
+        int index;
+        index = lane[e] + 8 * $urandom_range(7);
+        address[e] = word_address(index);
+        operand[e] = random_operand(opcode, bank, index, 1'b0);
+      end
+      void'(send(k % PORTS, opcode, 4'hF, bank, address, operand, cycle + 2));
+    end
+    wait_drain(2000, "column pressure");
+  endtask
+
   task automatic test_same_word();
     int w;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 16000;
     zero_words(4'hF, 0, 64);
+    same_word_cases();
+    column_pressure(2, 96);
 
     // One port, one word, each opcode in turn and then mixed
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1071,6 +1295,92 @@ module amu_tile_tb;
       end
     read_words(4'h1, 20, 1);
 
+    // Port 1 holds mask-0 packets and then A, a compare-swap of W from 0 to 5, all for bank b.
+    // Port 0 then sends B, a compare-swap of W from 0 to 9, to bank b. A must succeed and B
+    // fail, for every backlog ahead of port 1's packets. B at the edge of A goes first.
+    for (int backlog = 0; backlog < 4; backlog++)
+      for (int empty = 1; empty <= 3; empty += 2)
+        for (int gap = 0; gap < 3; gap++) begin
+          bank = (backlog + gap) % BANKS;
+          w = 24 + 8 * gap + empty;
+          void'(send(2, 1, 4'h1, bank, addresses(w, 0, 0, 0), '0));
+          wait_drain(200, "cross-port set-up");
+          start = cycle + 3;
+          for (int i = 0; i < 2 * backlog; i++)
+            void'(send(2 + i % 2, 0, 4'hF, bank, addresses(56, 57, 58, 59), operands(1, 1, 1, 1), start));
+          for (int i = 0; i < empty; i++)
+            void'(send(1, 2, 4'h0, bank, addresses(w, w, w, w), operands(0, 0, 0, 0), start + 1));
+          tag_a = send(1, 2, 4'h1, bank, addresses(w, 0, 0, 0), operands({32'd5, 32'd0}, 0, 0, 0), start + 1);
+          tag_b = send(0, 2, 4'h1, bank, addresses(w, 0, 0, 0), operands({32'd9, 32'd0}, 0, 0, 0),
+                       start + 1 + empty + gap);
+          wait_drain(500, "cross-port order");
+          result_a = scoreboard.observed[amu_scoreboard::key(1, tag_a)][95:32];
+          result_b = scoreboard.observed[amu_scoreboard::key(0, tag_b)][95:32];
+          if (gap == 0 && (result_b !== 64'd0 || result_a !== 64'd9))
+            amu_report::fail($sformatf("cross-port backlog %0d, %0d empty, same edge: A (port 1 tag %0d) returned %0d, B (port 0 tag %0d) returned %0d, expected 9 and 0",
+                                       backlog, empty, tag_a, result_a, tag_b, result_b));
+          if (gap > 0 && (result_a !== 64'd0 || result_b !== 64'd5))
+            amu_report::fail($sformatf("cross-port backlog %0d, %0d empty, gap %0d: A (port 1 tag %0d) returned %0d, B (port 0 tag %0d) returned %0d, expected 0 and 5",
+                                       backlog, empty, gap, tag_a, result_a, tag_b, result_b));
+        end
+
+    // Stamp window. Ports 1 and 3 (then 2 and 0) fill banks 0 and 2 (then 1 and 3) with their
+    // response credits withheld, so those banks stop. The free ports each send A to one stopped
+    // bank, then traffic to the running banks for longer than 512 cycles, then B to the same
+    // word as A. A must still execute first.
+    zero_words(4'hF, 400, 4);
+    for (int round = 0; round < 2; round++) begin
+      int a_tag [BANKS];
+      int b_tag [BANKS];
+      int free_port [2];
+      int sent_before;
+      free_port[0] = round;
+      free_port[1] = round + 2;
+      traffic_defaults();
+      traffic_span = 256;
+      traffic_ports = (round == 0) ? 4'hA : 4'h5;
+      traffic_bank_shift = 3;
+      for (int p = 0; p < PORTS; p++)
+        mesh.hold[p] = traffic_ports[p];
+      traffic_on = 1'b1;
+      wait_stalled(traffic_ports, "stamp window");
+      traffic_on = 1'b0;
+
+      for (int i = 0; i < 2; i++) begin
+        bank = free_port[i];
+        a_tag[bank] = send(free_port[i], 2, 4'h1, bank, addresses(400, 0, 0, 0), operands({32'd1, 32'd0}, 0, 0, 0));
+      end
+      wait_cycles(4);
+      traffic_defaults();
+      traffic_span = 256;
+      traffic_ports = (round == 0) ? 4'h5 : 4'hA;
+      traffic_bank_shift = 1;
+      sent_before = mesh.flits_sent[free_port[0]] + mesh.flits_sent[free_port[1]];
+      traffic_on = 1'b1;
+      wait_cycles(560);
+      traffic_on = 1'b0;
+      if (mesh.flits_sent[free_port[0]] + mesh.flits_sent[free_port[1]] - sent_before < 512)
+        amu_report::fail($sformatf("stamp window: only %0d packets to the running banks",
+                                   mesh.flits_sent[free_port[0]] + mesh.flits_sent[free_port[1]] - sent_before));
+      for (int i = 0; i < 2; i++) begin
+        bank = free_port[i];
+        if (scoreboard.observed.exists(amu_scoreboard::key(free_port[i], a_tag[bank])))
+          amu_report::fail($sformatf("stamp window: bank %0d answered the older packet before the younger one was sent", bank));
+        b_tag[bank] = send(free_port[1 - i], 2, 4'h1, bank, addresses(400, 0, 0, 0), operands({32'd2, 32'd0}, 0, 0, 0));
+      end
+      wait_cycles(20);
+      for (int p = 0; p < PORTS; p++)
+        mesh.hold[p] = 1'b0;
+      wait_drain(3000, "stamp window");
+      for (int i = 0; i < 2; i++) begin
+        bank = free_port[i];
+        scoreboard.expect_result(free_port[i], a_tag[bank], 0, 64'd0, $sformatf("stamp window, bank %0d, older packet", bank));
+        scoreboard.expect_result(free_port[1 - i], b_tag[bank], 0, 64'd1, $sformatf("stamp window, bank %0d, younger packet", bank));
+      end
+      zero_words((round == 0) ? 4'h5 : 4'hA, 400, 1);
+    end
+    traffic_defaults();
+
     // Packets that share one word each with the next, from four ports
     for (int round = 0; round < 8; round++) begin
       bank = round % BANKS;
@@ -1110,10 +1420,103 @@ module amu_tile_tb;
   endtask
 
   // TEST: CREDITS
+  // Waits until port p has returned count responses in all, or fails.
+  task automatic wait_responses(int p, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (scoreboard.rsp_count[p] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        amu_report::fail($sformatf("%s: port %0d returned %0d of %0d responses in %0d cycles",
+                                   what, p, scoreboard.rsp_count[p], count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every response credit is withheld and port p sends to bank (p + round) % 4 alone, until
+  // nothing drains. Each bank then holds 128 pending packets and 64 completed responses, and
+  // has sent 12, so exactly 204 packets have left each port. After that req<p>_credit must
+  // stay low, and BANK_COUNT must match the pulses.
+  localparam int BANK_CREDITS = 128;
+  localparam int ASSEMBLY_ENTRIES = 64;
+  localparam int ABSORBED = RSP_CREDITS + ASSEMBLY_ENTRIES + BANK_CREDITS;
+
+  task automatic full_ingress(int round);
+    logic [31:0] sent_before [BANKS];
+    logic [31:0] sent_now;
+    logic        error;
+    int          pulses_before [PORTS];
+    int          pulses;
+    longint      quiet_from;
+    for (int b = 0; b < BANKS; b++)
+      apb_read(counter_address(8 + b), sent_before[b], error);
+    for (int p = 0; p < PORTS; p++) begin
+      pulses_before[p] = mesh.credit_pulses[p];
+      mesh.hold[p] = 1'b1;
+    end
+    traffic_defaults();
+    traffic_span = 256;
+    traffic_bank_shift = round;
+    traffic_on = 1'b1;
+    wait_stalled(4'hF, "full ingress");
+    traffic_on = 1'b0;
+    quiet_from = cycle;
+    wait_cycles(50);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int bank;
+      bank = (p + round) % BANKS;
+      pulses = mesh.credit_pulses[p] - pulses_before[p];
+      if (mesh.credits[p] != 0 || mesh.last_pulse[p] > quiet_from - 50)
+        amu_report::fail($sformatf("full ingress: port %0d mesh holds %0d request credits, last req_credit pulse in cycle %0d, expected none and no pulse since cycle %0d",
+                                   p, mesh.credits[p], mesh.last_pulse[p], quiet_from - 50));
+      apb_read(counter_address(8 + bank), sent_now, error);
+      if (sent_now - sent_before[bank] != pulses || pulses != ABSORBED)
+        amu_report::fail($sformatf("full ingress: port %0d gave %0d req_credit pulses, BANK_COUNT%0d rose by %0d, expected %0d",
+                                   p, pulses, bank, sent_now - sent_before[bank], ABSORBED));
+    end
+    for (int p = 0; p < PORTS; p++)
+      mesh.hold[p] = 1'b0;
+    wait_drain(3000, "full ingress");
+    traffic_defaults();
+  endtask
+
+  // The mesh withholds response credits of port 2 until the tile holds exactly one. A packet
+  // then still gets its response, the next waits for a credit, and one credit releases it.
+  task automatic one_response_credit();
+    int bank;
+    int base;
+    mesh.hold[2] = 1'b1;
+    base = scoreboard.rsp_count[2];
+    for (int i = 0; mesh.tile_credits(2) > 1 && i < RSP_CREDITS; i++) begin
+      bank = i % BANKS;
+      void'(send(2, 0, 4'h3, bank, addresses(200 + i, 201 + i, 0, 0), operands(1, 2, 0, 0)));
+      wait_responses(2, base + i + 1, 100, "credits down to one");
+    end
+    if (mesh.tile_credits(2) != 1)
+      amu_report::fail($sformatf("port 2: tile holds %0d response credits, expected 1", mesh.tile_credits(2)));
+    base = scoreboard.rsp_count[2];
+    void'(send(2, 1, 4'hF, 3, addresses(210, 211, 212, 213), operands(5, 6, 7, 8)));
+    wait_responses(2, base + 1, 100, "last response credit");
+    void'(send(2, 2, 4'h1, 1, addresses(214, 0, 0, 0), operands(3, 0, 0, 0)));
+    wait_cycles(100);
+    if (scoreboard.rsp_count[2] != base + 1)
+      amu_report::fail("port 2: a response was sent with no response credit");
+    mesh.hold_allow[2] = 1;
+    wait_responses(2, base + 2, 100, "one credit returned");
+    mesh.hold[2] = 1'b0;
+    wait_drain(500, "one response credit");
+  endtask
+
   task automatic test_credits();
     int starved_sent [PORTS];
-    watchdog_cycles = 12000;
+    watchdog_cycles = 14000;
     zero_words(4'hF, 0, 256);
+    one_response_credit();
+    for (int round = 0; round < BANKS; round++)
+      full_ingress(round);
     traffic_defaults();
     traffic_span = 256;
 
@@ -1349,13 +1752,20 @@ module amu_tile_tb;
     if (mode == 3)
       set_config(32'h0, "count_enable off before a core reset");
 
+    // In the last round test_mode is high, so rst_n drives the resets without synchronizers.
+    if (mode == 5) begin
+      @(negedge clk);
+      test_mode = 1'b1;
+      mesh.set_test_mode(1'b1);
+    end
+
     // Heavy traffic, in most rounds with response credits withheld so the result queues fill
     traffic_defaults();
     traffic_span = 256;
     for (int p = 0; p < PORTS; p++)
       mesh.hold[p] = (mode != 1);
     traffic_on = 1'b1;
-    run = (mode == 1) ? $urandom_range(400, 100) : $urandom_range(600, 400);
+    run = (mode == 1 || mode == 5) ? $urandom_range(400, 100) : $urandom_range(600, 400);
     wait_cycles(run);
 
     // Reset from a random point
@@ -1415,13 +1825,18 @@ module amu_tile_tb;
     zero_words(4'hF, 0, 256);
     if (!all_known(4'hF, 0, 256) || !all_known(4'hF, 1008, 16))
       amu_report::fail("bench: words still unknown after zeroing");
+    if (mode == 5) begin
+      @(negedge clk);
+      test_mode = 1'b0;
+      mesh.set_test_mode(1'b0);
+    end
   endtask
 
   task automatic test_core_reset();
     watchdog_cycles = 20000;
     zero_words(4'hF, 0, 256);
     zero_words(4'hF, 1008, 16);
-    for (int mode = 0; mode < 5; mode++)
+    for (int mode = 0; mode < 6; mode++)
       core_reset_round(mode);
     read_words(4'hF, 1008, 16);
   endtask

@@ -16,8 +16,10 @@ set macro_halo 2.0
 set row_height 0.27
 set site_width 0.054
 set macro_y_step 0.048            ;# M4 pitch, keeps the macro pins on tracks
+set column_lift 1.08              ;# four rows under the lane columns
 set min_row_channel 14.0          ;# narrower rows beside a macro get no taps
 set min_pin_channel 5.0
+set pin_mouth {4.0 8.0 40}        ;# margin and depth in um, density in % under each channel
 set tie_separation 1.0
 
 # Lane SRAMs carry the lane number in their name; the rest are told apart by master
@@ -48,7 +50,7 @@ set clock_wire_layer M5
 set rcx_rules $platform/rcx_patterns.rules      ;# for extraction once routed
 
 # SCAN
-set scan_chains 16
+# The chain count is the width of the scan_in port.
 set scan_max_flops 900
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -59,3 +61,31 @@ set scan_swap_map {{^DFFHQNx([123])_} {SDFHx\1_}}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_port clk
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_search {40 0.3 25}   ;# reach um, input wire ps/um, buffer ps
+
+# REPAIR
+# Hold is repaired at FF with the slow corner loaded too, so that no hold cell costs setup.
+set timing_corners {SS FF}
+set setup_margin 10
+set hold_margin 2
+set hold_buffer_percent 30
+
+# GLOBAL AND DETAILED ROUTE
+set layer_adjustments {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
+set route_bottom_layer M1
+set route_top_layer M6
+set route_passes 3
+set routed_stages {7_route final}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

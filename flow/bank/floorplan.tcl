@@ -67,6 +67,7 @@ if {$pin_channel < $min_pin_channel} {
 set x $core_x0
 set row_bottom $core_y1
 set channels {}
+set mouths {}
 foreach {left right} $row {
   lassign [flow_master_size $left] left_width left_height
   lassign [flow_master_size $right] right_width right_height
@@ -78,12 +79,15 @@ foreach {left right} $row {
   flow_place_macro $right $channel_x1 $right_y R0 $halo
   set channel_y0 [expr {max($left_y, $right_y)}]
   lappend channels [list $channel_x0 $channel_y0 $channel_x1 $core_y1]
+  lappend mouths [list $channel_x0 [expr {min($left_y, $right_y)}] $channel_x1 $channel_y0]
   set row_bottom [expr {min($row_bottom, $channel_y0)}]
   set x [expr {$channel_x1 + $right_width}]
 }
 
 # Lane columns: stacked from the south edge, lane 0 at the top of the west
-# column, pins facing the centre (west column MY, east column R0).
+# column, pins facing the centre (west column MY, east column R0). The columns
+# stand a little above the core's edge, because the router could not reach
+# the lowest pin of a macro set right on it.
 set per_column [expr {$lane_count / 2}]
 set column_top $core_y0
 foreach lane [lsort -integer [dict keys $lanes]] {
@@ -91,7 +95,7 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   lassign [flow_master_size $inst] width height
   set column [expr {$lane / $per_column}]
   set slot [expr {$per_column - 1 - $lane % $per_column}]
-  set y [expr {[flow_snap $core_y0 $macro_y_step up] + $slot * $height}]
+  set y [expr {[flow_snap [expr {$core_y0 + $column_lift}] $macro_y_step up] + $slot * $height}]
   if {$column == 0} {
     flow_place_macro $inst $core_x0 $y MY $halo
   } else {
@@ -105,6 +109,17 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 # a tapped row can be, and the tap stage drops them.
 foreach channel $channels {
   create_blockage -region $channel
+}
+
+# Every SRAM wire of a pair leaves its channel at the row's lower edge, so
+# the cells under each mouth are thinned out to leave the wires room.
+lassign $pin_mouth mouth_margin mouth_depth mouth_density
+# They start below the halo, where the rows run whole and hold no end caps.
+foreach mouth $mouths {
+  lassign $mouth x0 low_y x1
+  set top [expr {[flow_snap [expr {$low_y - $macro_halo - $core_y0}] $row_height down] + $core_y0 - $row_height}]
+  create_blockage -region [list [expr {$x0 - $mouth_margin}] [expr {$top - $mouth_depth}] \
+    [expr {$x1 + $mouth_margin}] $top] -max_density $mouth_density
 }
 set column_gap [expr {$row_bottom - $column_top - 2 * $macro_halo}]
 
@@ -133,6 +148,7 @@ flow_place_pin_row $response north $north_pin_layer $middle $edge_end
 
 # Scan pins stand below the strip that each chain will fill; the clock and
 # the other controls sit at the middle of the south edge.
+set scan_chains [flow_bus_width $scan_in_port]
 set strip [expr {$core_width / double($scan_chains)}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bit [expr {$scan_first_bit + $chain}]

@@ -1,6 +1,12 @@
 set load_stage 3_global_place
 source flow/bank/setup.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the tile sees one
+# known load and drive at each pin. Ports held by case analysis get theirs
+# from the repair below.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # The scan enable is held by case analysis in the functional constraints, so
 # its tree is only built with -case_ports.
@@ -12,6 +18,14 @@ global_connect
 # LEGAL PLACEMENT
 detailed_placement
 improve_placement
+
+# The thinned areas under the SRAM channel mouths hold taps, which a legal
+# placement may not leave under a blockage, so they end with global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 check_placement
 global_connect
 

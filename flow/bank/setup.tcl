@@ -15,7 +15,11 @@ if {$load_stage eq ""} {
     read_lef $lef
   }
 }
-flow_read_liberty [flow_liberty_files $platform $corner $cell_flavors $macro_cells]
+if {[info exists multi_corner] && $multi_corner} {
+  flow_read_corners $platform $timing_corners $cell_flavors $macro_cells
+} else {
+  flow_read_liberty [flow_liberty_files $platform $corner $cell_flavors $macro_cells]
+}
 if {$load_stage eq ""} {
   read_verilog $::env(BANK_NETLIST)
   link_design $design

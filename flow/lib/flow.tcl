@@ -35,6 +35,16 @@ proc flow_read_liberty {files} {
   }
 }
 
+# platform corners flavors macros: as flow_liberty_files, with one entry in corners for each timing corner
+proc flow_read_corners {platform corners flavors macros} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [flow_liberty_files $platform $corner $flavors $macros] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 # STAGES
 
 # results: stage folder; stage: file stem; writes STAGE.odb and STAGE.def
@@ -85,6 +95,11 @@ proc flow_net_driver {net} {
 # mterm: dbMTerm; 1 for a supply pin
 proc flow_is_supply {mterm} {
   return [expr {[$mterm getSigType] in {POWER GROUND}}]
+}
+
+# port: bus name; returns the number of its bits, 0 if the design has no such bus
+proc flow_bus_width {port} {
+  return [llength [flow_find_ports "$port\\\[*\\\]"]]
 }
 
 # pattern: glob on port names; returns port names in bus order
@@ -205,4 +220,30 @@ proc flow_report_timing {path count} {
   report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 >> $path
   report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1 >> $path
+}
+
+# path: report file; corners: corner names; writes setup and hold WNS and TNS of each corner
+proc flow_report_corners {path corners} {
+  set lines {}
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%s_%s_wns_ps %.1f" $check $corner [worst_slack -$side -corner $corner]]
+      lappend lines [format "%s_%s_tns_ps %.1f" $check $corner [total_negative_slack -$side -corner $corner]]
+    }
+  }
+  lappend lines [format "setup_violations %d" [sta::endpoint_violation_count max]]
+  lappend lines [format "hold_violations %d" [sta::endpoint_violation_count min]]
+  flow_write_lines $path $lines
+}
+
+# rules: extraction rules file; spef: file written; corners: corners that read it, or {} with one corner loaded
+proc flow_extract {rules spef corners} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  if {[llength $corners] == 0} {
+    read_spef $spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }

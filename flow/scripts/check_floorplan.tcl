@@ -331,8 +331,12 @@ proc scan_loads {net pin_name} {
 }
 
 if {$stage ne "floorplan"} {
-  set lengths {}
   set problems {}
+  set target_chains [flow_bus_width $scan_in_port]
+  if {$target_chains == 0} {
+    lappend problems "no $scan_in_port port"
+  }
+  set lengths {}
   set on_chain 0
   for {set chain 0} {$chain < $target_chains} {incr chain} {
     set bit [expr {$scan_first_bit + $chain}]

@@ -98,12 +98,22 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 
+# The pairs of a port stand side by side at the end of its bank's width that faces the middle
+# of the tile, where the queue control that addresses them is placed. The far end keeps the
+# rows for the port's registers.
+set pair_width [expr {2 * $sram_width + $pin_channel}]
+set pair_gap 4.0
+set pair_pitch [expr {$pair_width + $pair_gap}]
 set sram_pairs {}
 dict for {port names} $ingress_srams {
   set names [lsort -dictionary $names]
   set left_edge [lindex $bank_x $port]
   for {set pair 0} {$pair < 3} {incr pair} {
-    set centre [expr {$left_edge + $bank_width * (2 * $pair + 1) / 6.0}]
+    if {$left_edge + $bank_width / 2 < $die_width / 2} {
+      set centre [expr {$left_edge + $bank_width - $pair_width / 2 - $pair_pitch * (2 - $pair)}]
+    } else {
+      set centre [expr {$left_edge + $pair_width / 2 + $pair_pitch * $pair}]
+    }
     set left_x [expr {$centre - $pin_channel / 2 - $sram_width}]
     set right_x [expr {$centre + $pin_channel / 2}]
     set left [lindex $names [expr {2 * $pair}]]
@@ -193,6 +203,275 @@ foreach {column centre stages} $column_specs {
   lappend columns $column $low $width [llength $members]
 }
 
+# UNIT FENCES
+# Every unit is held to its band, because a cell pulled across the bank row leaves a wire there
+# with no row for a repeater. The north band holds two kinds of fence. Port p, the column above
+# bank p from just under the SRAM row up to the pins, holds the input register of request port
+# p, its SRAMs, the output register of response port p and the flops behind the port's
+# single-bit outputs. Control, a box in the middle of the band from the banks up to the port
+# columns, holds the rest of both switches and of the four ingress units. Their queue control,
+# the oldest-first selectors of all four banks and the loads of the head and next registers
+# close one loop in each cycle, so they are kept together, and the box is only as wide as the
+# logic needs at 45% utilization. Each register of a port fence takes along the multiplexers
+# that feed it alone. The band outside the fences is left to repeaters. The APB block and the
+# core reset synchronizer take the south band between the stage columns, beside their pins.
+proc logic_area {insts} {
+  global scan_growth
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match DFFHQN* [$master getName]]} {
+      set cell [expr {$cell * $scan_growth}]
+    }
+    set area [expr {$area + $cell}]
+  }
+  return $area
+}
+
+proc create_fence {name boxes members} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# The input register of port p is every flop whose D pin a req<p>_flit port drives, with the
+# clock gate in front of it.
+proc input_register {port} {
+  global block
+  set members {}
+  foreach name [flow_find_ports "req${port}_flit\\\[*\\\]"] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "D"} continue
+      set flop [$iterm getInst]
+      lappend members $flop
+      set driver [flow_net_driver [[$flop findITerm CLK] getNet]]
+      if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend members [$driver getInst]
+      }
+    }
+  }
+  if {[llength $members] < 352} {
+    error "req${port}_flit drives [llength $members] input flops"
+  }
+  return [lsort -unique $members]
+}
+
+# Cells whose names start with one of the prefixes, which are plain text without escapes.
+# The flops that drive the single-bit outputs of port p (ready, credit and response valid),
+# found back from the pins through buffers and inverters.
+proc output_flops {port} {
+  global block
+  set flops {}
+  foreach name [list req${port}_ready req${port}_credit rsp${port}_valid] {
+    set net [[$block findBTerm $name] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [flow_net_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match DFF* $master]} {
+        lappend flops $inst
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {[llength $flops] != 3} {
+    error "found [llength $flops] of the 3 flops behind the single-bit outputs of port $port"
+  }
+  return $flops
+}
+
+proc register_group {prefixes expected} {
+  global block
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] < $expected} {
+    error "[llength $members] cells start with $prefixes, fewer than $expected"
+  }
+  return $members
+}
+
+# Adds to each group the logic cells whose output reaches only that group's cells, walking back
+# from the D pins of its flops, so that a data multiplexer stands beside its register.
+proc absorb_cones {groups_name} {
+  upvar $groups_name groups
+  set owner [dict create]
+  dict for {name members} $groups {
+    foreach inst $members {
+      dict set owner [$inst getName] $name
+    }
+  }
+  dict for {name members} $groups {
+    set pending {}
+    foreach inst $members {
+      if {[string match DFF* [[$inst getMaster] getName]]} {
+        lappend pending $inst
+      }
+    }
+    while {$pending ne {}} {
+      set inst [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [flow_net_driver $net]
+        if {$driver eq ""} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $owner [$source getName]] || [$master isBlock] ||
+            [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]} continue
+        set alone 1
+        foreach sink [$net getITerms] {
+          if {$sink eq $driver} continue
+          set sink_name [[$sink getInst] getName]
+          if {![dict exists $owner $sink_name] || [dict get $owner $sink_name] ne $name} {
+            set alone 0
+            break
+          }
+        }
+        if {!$alone || [llength [$net getBTerms]] > 0} continue
+        dict set owner [$source getName] $name
+        dict lappend groups $name $source
+        lappend pending $source
+      }
+    }
+  }
+}
+
+set row_height 0.27
+set site_width 0.054
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_bottom [um [$core yMin]]
+
+# Column p reaches from the middle of the channel west of bank p to the middle of the one east
+# of it, and the outer columns to the core's edges.
+set column_edges [list $core_left]
+for {set index 1} {$index < 4} {incr index} {
+  set middle [expr {([lindex $bank_x $index-1] + $bank_width + [lindex $bank_x $index]) / 2}]
+  lappend column_edges [flow_snap $middle $site_width]
+}
+lappend column_edges $core_right
+
+set data_groups [dict create]
+for {set index 0} {$index < 4} {incr index} {
+  dict set data_groups port$index [concat [input_register $index] [output_flops $index] \
+    [register_group [list "u_response_switch.g_output\[$index\]."] 288]]
+}
+absorb_cones data_groups
+
+set fenced [dict create]
+dict for {name members} $data_groups {
+  foreach inst $members {
+    dict set fenced [$inst getName] 1
+  }
+}
+set control_members {}
+foreach unit {u_request_switch u_response_switch u_ingress0 u_ingress1 u_ingress2 u_ingress3} {
+  foreach inst [instances_under $unit] {
+    if {![dict exists $fenced [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend control_members $inst
+    }
+  }
+}
+
+# The port columns start 2 um under the SRAM row, the rows that the macros' halo leaves.
+set cut_y [flow_snap [expr {$sram_y - 2.0}] $row_height down]
+for {set index 0} {$index < 4} {incr index} {
+  set left [lindex $column_edges $index]
+  set right [lindex $column_edges $index+1]
+  create_fence port$index [list [list $left $cut_y $right $core_top]] [dict get $data_groups port$index]
+}
+set control_utilization 0.45
+set control_area [logic_area $control_members]
+set control_width [expr {$control_area / ($control_utilization * ($cut_y - $bank_top))}]
+if {$control_width > $core_right - $core_left} {
+  error "control needs [format %.1f $control_width] um of width, more than the band"
+}
+set control_left [flow_snap [expr {$die_width / 2 - $control_width / 2}] $site_width]
+set control_right [flow_snap [expr {$die_width / 2 + $control_width / 2}] $site_width]
+create_fence control [list [list $control_left $bank_top $control_right $cut_y]] $control_members
+
+foreach {column low width count} $columns {
+  if {$column eq "pass_column_west"} {
+    set west_column_end [expr {$low + $width}]
+  } else {
+    set east_column_start $low
+  }
+}
+set south_members [concat [instances_under u_apb_regs] [instances_under u_reset_sync]]
+set south_box [list [flow_snap [expr {$west_column_end + 2.0}] $site_width] $core_bottom \
+  [flow_snap [expr {$east_column_start - 2.0}] $site_width] $south_band]
+create_fence south [list $south_box] $south_members
+
+# Inverters and buffers that synthesis left between the units belong to none. Each joins the
+# fence that holds most of the cells on its nets, in rounds, so that a chain of them follows its
+# ends.
+proc join_neighbours {} {
+  global block
+  for {set round 0} {$round < 4} {incr round} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE"} continue
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} continue
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      [$block findGroup $best] addInst $inst
+      incr joined
+    }
+    if {$joined == 0} break
+  }
+}
+join_neighbours
+
+# Free area of each fence, without the SRAMs and their pin channels.
+set sram_blocked [expr {6 * 2 * $sram_width * $sram_height + 3 * $pin_channel * $sram_height}]
+set fences {}
+for {set index 0} {$index < 4} {incr index} {
+  set width [expr {[lindex $column_edges $index+1] - [lindex $column_edges $index]}]
+  lappend fences port$index [logic_area [dict get $data_groups port$index]] \
+    [expr {$width * ($core_top - $cut_y) - $sram_blocked}]
+}
+lappend fences control $control_area [expr {($control_right - $control_left) * ($cut_y - $bank_top)}]
+lassign $south_box x0 y0 x1 y1
+lappend fences south [logic_area $south_members] [expr {($x1 - $x0) * ($y1 - $y0)}]
+
 # PINS
 source $::env(TILE_FLOW)/pins.tcl
 
@@ -217,6 +496,11 @@ for {set index 1} {$index < 4} {incr index} {
 }
 puts $record "bank channels $gaps um, edge margins [format %.3f [lindex $bank_x 0]] and [format %.3f [expr {$die_width - [lindex $bank_x 3] - $bank_width}]] um"
 puts $record "SRAM row y [format %.3f $sram_y] to [format %.3f [expr {$sram_y + $sram_height}]] um, pin channel $pin_channel um"
+puts $record "control x [format %.3f $control_left] to [format %.3f $control_right] um, y [format %.3f $bank_top] to [format %.3f $cut_y] um, port columns above"
+puts $record "column edges x [join [lmap x $column_edges {format %.3f $x}] { }] um"
+foreach {fence area free} $fences {
+  puts $record [format "fence %-9s cells %8.1f um2 of %8.1f um2 free, %4.1f%%" $fence $area $free [expr {100.0 * $area / $free}]]
+}
 foreach {column low width count} $columns {
   puts $record "$column x [format %.3f $low] to [format %.3f [expr {$low + $width}]] um, $count instances"
 }

@@ -94,34 +94,32 @@ place_edge_pins east M6 [spread [bus pass_west_in 512] $side_low $side_high] 1 $
 
 # SOUTH EDGE
 # Clock and reset enter at the middle, APB beside them, and each bank's scan bits below it.
+source $::env(TILE_FLOW)/scan_trace.tcl
+lassign [scan_chain_split] west_chains east_chains apb_chain
 set middle [expr {$die_width / 2}]
 set south [list \
   [list clk $middle] [list rst_n [expr {$middle + 1}]] \
   [list scan_en [expr {$middle + 2}]] [list test_mode [expr {$middle + 3}]] \
   [list pclk [expr {$middle - 1}]] [list presetn [expr {$middle - 2}]] \
-  [list {scan_in[15]} [expr {$middle - 47}]] [list {scan_out[15]} [expr {$middle - 46.5}]]]
+  [list "scan_in\[$apb_chain\]" [expr {$middle - 47}]] [list "scan_out\[$apb_chain\]" [expr {$middle - 46.5}]]]
 set apb [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
   [bus apb_prdata 32] apb_pready apb_pslverr]
 lappend south {*}[spread $apb [expr {$middle - 45}] [expr {$middle - 4}]]
-# The top's core chains end in the pass stage columns, chains 0 to 7 in the west one and 8 to
-# 14 in the east one, so their scan ports stand below those columns.
+# The top's core chains end in the pass stage columns, so their scan ports stand below those
+# columns.
 foreach {column low width count} $columns {
   set centre [expr {$low + $width / 2}]
-  if {$column eq "pass_column_west"} {
-    set chains {0 1 2 3 4 5 6 7}
-  } else {
-    set chains {8 9 10 11 12 13 14}
-  }
+  set chains [expr {$column eq "pass_column_west" ? $west_chains : $east_chains}]
   set names {}
   foreach chain $chains {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  lappend south {*}[spread $names [expr {$centre - 4}] [expr {$centre + 4}]]
+  set reach [expr {0.25 * [llength $names]}]
+  lappend south {*}[spread $names [expr {$centre - $reach}] [expr {$centre + $reach}]]
 }
 for {set bank 0} {$bank < 4} {incr bank} {
   set names {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set bit [expr {16 + 16 * $bank + $chain}]
+  foreach bit [bank_scan_bits u_bank$bank] {
     lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
   set left [lindex $bank_x $bank]

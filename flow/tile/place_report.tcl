@@ -54,13 +54,57 @@ foreach {band low high} $bands {
   puts $record [format "%-6s %9.3f %9.3f %10.1f %10.1f %5.1f%%" $band $low $high $used $free [expr {100.0 * $used / $free}]]
 }
 puts $record [format "SLVT cells %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# FENCES
+# A fence's free area leaves out the macros and placement blockages inside its boxes.
+proc overlap {box x0 y0 x1 y1} {
+  set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+puts $record ""
+puts $record [format "%-18s %7s %10s %10s %6s %8s" fence cells cells_um2 free_um2 util outside]
+foreach region [$block getRegions] {
+  set free 0.0
+  foreach box [$region getBoundaries] {
+    set free [expr {$free + double([$box getDX]) * [$box getDY]}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set bbox [$inst getBBox]
+      set free [expr {$free - [overlap $box [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]}]
+    }
+  }
+  set free [expr {$free / ($dbu * $dbu)}]
+  set area 0.0
+  set count 0
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set bbox [$inst getBBox]
+      set area [expr {$area + [$bbox getDX] * double([$bbox getDY]) / ($dbu * $dbu)}]
+      incr count
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] &&
+            [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+  }
+  puts $record [format "%-18s %7d %10.1f %10.1f %5.1f%% %8d" [$region getName] $count $area $free \
+    [expr {100.0 * $area / $free}] $outside]
+}
 close $record
 
 # SCAN CHAINS
 source $::env(TILE_FLOW)/scan_trace.tcl
 set record [open $reports/place_scan.txt w]
 set longest 0
-for {set chain 0} {$chain < 16} {incr chain} {
+foreach chain [top_scan_bits] {
   set flops [trace_chain $chain]
   set roots [lsort -unique [lmap inst $flops {clock_root [[$inst findITerm CLK] getNet]}]]
   puts $record "chain $chain flops [llength $flops] clocks $roots"

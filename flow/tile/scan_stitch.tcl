@@ -22,17 +22,18 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Chains 0 to 14 take the core registers and chain 15 the pclk registers of the APB block. In
-# function the scan ports carry the port budget, and the SI pins are timed too, so the first
-# and last flops of a chain must stand near its south edge pins. A wire from the north band to
-# the south edge crosses the bank row, which has no room for repeaters. Each core chain
-# therefore starts up a slice of a pass stage column above its ports, takes one vertical
-# stripe of the other registers, west to east, north in the west half of the stripe and back
-# south in the east half, and ends down the rest of its column slice. Chains 0 to 7 use the
-# west column and 8 to 14 the east one.
+# The top's last chain takes the pclk registers of the APB block and the others the core
+# registers. In function the scan ports carry the port budget, and the SI pins are timed too,
+# so the first and last flops of a chain must stand near its south edge pins. Each core chain
+# therefore starts up a slice of a pass stage column above its ports, takes one vertical stripe
+# of the other registers, west to east, north in the west half of the stripe and back south in
+# the east half, and ends down the rest of its column slice. The lower half of the core chains
+# use the west column and the upper half the east one.
 set limit 900
-set core_chains 15
-set column_chains [dict create pass_column_west {0 1 2 3 4 5 6 7} pass_column_east {8 9 10 11 12 13 14}]
+lassign [scan_chain_split] west_chains east_chains apb_chain
+set core_chain_list [concat $west_chains $east_chains]
+set core_chains [llength $core_chain_list]
+set column_chains [dict create pass_column_west $west_chains pass_column_east $east_chains]
 set body {}
 set columns [dict create pass_column_west {} pass_column_east {}]
 foreach entry [dict get $domains clk] {
@@ -89,7 +90,7 @@ proc settle_end {chain} {
   error "a chain holds synchronizer first stages only"
 }
 
-set chains [lrepeat [expr {$core_chains + 1}] {}]
+set chains [dict create]
 set stripes [slices $body $core_chains]
 dict for {column members} $column_chains {
   set column_slices [slices [dict get $columns $column] [llength $members]]
@@ -97,13 +98,14 @@ dict for {column members} $column_chains {
     lassign [slices $column_slice 2] head tail
     set head [lsort -integer -index 2 $head]
     set tail [lsort -integer -decreasing -index 2 $tail]
-    lset chains $chain [settle_end [concat $head [serpentine [lindex $stripes $chain]] $tail]]
+    set stripe [lindex $stripes [lsearch -exact $core_chain_list $chain]]
+    dict set chains $chain [settle_end [concat $head [serpentine $stripe] $tail]]
   }
 }
-lset chains $core_chains [settle_end [serpentine $apb_registers]]
-foreach members $chains {
+dict set chains $apb_chain [settle_end [serpentine $apb_registers]]
+dict for {chain members} $chains {
   if {[llength $members] > $limit} {
-    error "a chain of [llength $members] flops is over the limit of $limit"
+    error "chain $chain of [llength $members] flops is over the limit of $limit"
   }
 }
 
@@ -128,7 +130,7 @@ proc remove_undriven_loads {net} {
     if {![regexp {^(TIE|BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       return
     }
-    set input ""
+    set input NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set input [$iterm getNet]
@@ -152,8 +154,7 @@ proc output_net {inst} {
 }
 
 set report [open $reports/scan_chains.txt w]
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set members [lindex $chains $chain]
+dict for {chain members} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_in getNet]
@@ -170,7 +171,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   $scan_out disconnect
   remove_undriven_loads $tie_net
   $scan_out connect $net
-  set domain [expr {$chain < $core_chains ? "clk" : "pclk"}]
+  set domain [expr {$chain == $apb_chain ? "pclk" : "clk"}]
   set last [[lindex $members end 0] getName]
   puts $report "chain $chain domain $domain flops [llength $members] last $last"
 }

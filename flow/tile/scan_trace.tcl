@@ -1,3 +1,60 @@
+# A scan bit belongs to a bank when its scan_in port reaches one of that bank's pins, through
+# any buffers that repair put on the way; the others carry the top's own chains.
+proc bank_scan_bits {bank} {
+  global block
+  set bits {}
+  foreach name [flow_find_ports {scan_in\[*\]}] {
+    set pending [list [[$block findBTerm $name] getNet]]
+    set found 0
+    while {$pending ne {} && !$found} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq $bank} {
+          set found 1
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend pending [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    if {$found} {
+      regexp {\[(\d+)\]} $name -> bit
+      lappend bits $bit
+    }
+  }
+  return [lsort -integer $bits]
+}
+
+proc top_scan_bits {} {
+  set bank_bits {}
+  foreach inst [flow_find_insts amu_bank] {
+    lappend bank_bits {*}[bank_scan_bits [$inst getName]]
+  }
+  set bits {}
+  foreach name [flow_find_ports {scan_in\[*\]}] {
+    regexp {\[(\d+)\]} $name -> bit
+    if {$bit ni $bank_bits} {
+      lappend bits $bit
+    }
+  }
+  return [lsort -integer $bits]
+}
+
+# The top's last chain takes the pclk registers of the APB block. The core chains are shared
+# between the two pass stage columns, the lower half of them in the west one.
+proc scan_chain_split {} {
+  set bits [top_scan_bits]
+  if {[llength $bits] < 3} {
+    error "the top has [llength $bits] scan chains of its own, too few for two columns and APB"
+  }
+  set core [lrange $bits 0 end-1]
+  set half [expr {([llength $core] + 1) / 2}]
+  return [list [lrange $core 0 [expr {$half - 1}]] [lrange $core $half end] [lindex $bits end]]
+}
+
 # A register's domain is the port at the root of its clock pin, traced back through clock
 # gates, buffers and inverters.
 proc clock_root {net} {
