@@ -21,13 +21,13 @@ TILE_ENV := TILE_FLOW=$(CURDIR)/$(TILE_FLOW) TILE_RESULTS=$(abspath $(TILE_PNR))
 TILE_SDC_FILES = $(TILE_SDC) $(filter-out $(TILE_SDC),$(wildcard $(dir $(TILE_SDC))*.sdc))
 TILE_COMMON := flow/lib/flow.tcl $(TILE_FLOW)/setup.tcl tools/pnr_tile.mk
 TILE_INPUTS_1_floorplan := $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
-  $(TILE_FLOW)/scan_swap.tcl $(TILE_NETLIST) $(TILE_SDC_FILES) $(TILE_BANK_LEF) $(TILE_BANK_LIB_SS) \
+  $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/scan_trace.tcl $(TILE_NETLIST) $(TILE_SDC_FILES) $(TILE_BANK_LEF) $(TILE_BANK_LIB_SS) \
   $(TILE_BANK_LIB_FF)
 TILE_INPUTS_2_pdn := $(TILE_COMMON) $(TILE_FLOW)/pdn.tcl $(TILE_PNR)/1_floorplan.sha
 TILE_INPUTS_3_1_scan := $(TILE_COMMON) $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/scan_trace.tcl \
   $(TILE_PNR)/2_pdn.sha
 TILE_INPUTS_3_2_place := $(TILE_COMMON) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/place_report.tcl \
-  $(TILE_FLOW)/scan_trace.tcl $(TILE_PNR)/3_1_scan.sha
+  $(TILE_FLOW)/scan_trace.tcl $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/path_report.tcl $(TILE_PNR)/3_1_scan.sha
 TILE_INPUTS_3_3_groute := $(TILE_COMMON) $(TILE_FLOW)/groute.tcl $(TILE_PNR)/3_2_place.sha
 
 TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute

@@ -16,6 +16,16 @@ SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
 
 BANK_SYNTH := build/bank/synth
 TILE_SYNTH := build/tile/synth
+
+# Modules kept as units in each level's netlist, which the tile's floorplan fences by name,
+# and modules whose logic keeps its written form. The tile's reset synchronizers keep their
+# test_mode multiplexer as one cell, which the functional case analysis cuts.
+BANK_KEEP_HIERARCHY :=
+BANK_DONT_TOUCH_MODULES :=
+TILE_KEEP_HIERARCHY := amu_ingress amu_request_switch amu_response_switch amu_apb_regs \
+  amu_pass_stage amu_reset_sync amu_clock_gate
+TILE_DONT_TOUCH_MODULES := amu_reset_sync
+
 BANK_EQ_NETLIST ?= $(BANK_SYNTH)/amu_bank.v
 TILE_EQ_NETLIST ?= $(TILE_SYNTH)/amu_tile.v
 
@@ -47,6 +57,7 @@ $(TILE_SYNTH)/inputs.sha256: FORCE
 $(BANK_SYNTH)/amu_bank.v: $(BANK_SYNTH)/inputs.sha256
 	rm -rf $(BANK_SYNTH)/stages
 	SYNTH_TOP=amu_bank SYNTH_OUT=$(BANK_SYNTH) SYNTH_BLACKBOX= SYNTH_SDC=constraints/bank_func.sdc \
+	SYNTH_KEEP_HIERARCHY="$(BANK_KEEP_HIERARCHY)" SYNTH_DONT_TOUCH_MODULES="$(BANK_DONT_TOUCH_MODULES)" \
 	SYNTH_RTL="$(SYNTH_RTL)" timeout $(SYNTH_TIMEOUT) gatesyn --run-record $(BANK_SYNTH)/run.json tools/synth.tcl > $(BANK_SYNTH)/synth.log 2>&1 \
 	  || { tail -n 30 $(BANK_SYNTH)/synth.log; rm -f $@; exit 1; }
 	@cat $(BANK_SYNTH)/cells.txt
@@ -54,6 +65,7 @@ $(BANK_SYNTH)/amu_bank.v: $(BANK_SYNTH)/inputs.sha256
 $(TILE_SYNTH)/amu_tile.v: $(TILE_SYNTH)/inputs.sha256
 	rm -rf $(TILE_SYNTH)/stages
 	SYNTH_TOP=amu_tile SYNTH_OUT=$(TILE_SYNTH) SYNTH_BLACKBOX=amu_bank SYNTH_SDC=constraints/tile_func.sdc \
+	SYNTH_KEEP_HIERARCHY="$(TILE_KEEP_HIERARCHY)" SYNTH_DONT_TOUCH_MODULES="$(TILE_DONT_TOUCH_MODULES)" \
 	SYNTH_RTL="$(SYNTH_RTL)" timeout $(SYNTH_TIMEOUT) gatesyn --run-record $(TILE_SYNTH)/run.json tools/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1 \
 	  || { tail -n 30 $(TILE_SYNTH)/synth.log; rm -f $@; exit 1; }
 	@cat $(TILE_SYNTH)/cells.txt

@@ -25,6 +25,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# A level may keep modules so that its layout can fence units by name. The netlist stays flat,
+# and every cell name then starts with the path of its kept module.
+set kept_modules $::env(SYNTH_KEEP_HIERARCHY)
+if {$kept_modules ne {}} {
+  set_keep_hierarchy {*}$kept_modules
+}
+
 # DESIGN
 set blackbox_options {}
 foreach module $::env(SYNTH_BLACKBOX) {
@@ -41,7 +49,7 @@ set_clock_latency 0 [all_clocks]
 # ECO spare bits are constant in the base revision and must survive to the layout.
 set spare_registers {}
 foreach register [all_registers -cells] {
-  if {[regexp {(^|\.)spare_} [get_full_name $register]]} {
+  if {[regexp {(^|[./])spare_} [get_full_name $register]]} {
     lappend spare_registers $register
   }
 }
@@ -50,8 +58,21 @@ if {[llength $spare_registers] == 0} {
 }
 set_dont_touch $spare_registers
 
-# The clock gates are instantiated, and one whose enable is constant must stay as well.
-set clock_gates [get_cells -quiet {u_icg *.u_icg}]
+# Instances of these modules keep the form of their logic. A reset synchronizer's test_mode
+# multiplexer that synthesis folds into other gates can keep a redundant path from the reset
+# pin, which case analysis on test_mode no longer cuts.
+foreach module $::env(SYNTH_DONT_TOUCH_MODULES) {
+  set instances [get_cells -hierarchical -quiet -filter "ref_name == $module" *]
+  if {[llength $instances] == 0} {
+    error "no instance of $module to keep"
+  }
+  puts "keeping the logic of [llength $instances] instances of $module"
+  set_dont_touch $instances
+}
+
+# The clock gates are instantiated, and one whose enable is constant must stay as well. Gates
+# inside kept modules are found by a hierarchical search.
+set clock_gates [concat [get_cells -quiet {u_icg *.u_icg}] [get_cells -hierarchical -quiet u_icg]]
 if {[llength $clock_gates] > 0} {
   puts "keeping [llength $clock_gates] instantiated clock gates"
   set_dont_touch $clock_gates
@@ -60,7 +81,11 @@ if {[llength $clock_gates] > 0} {
 # BUILD
 synthesize -stages $out_dir/stages -removed $out_dir/removed.tsv
 
-write_netlist $out_dir/$top.v
+if {$kept_modules ne {}} {
+  write_netlist -flat -paths $out_dir/$top.v
+} else {
+  write_netlist $out_dir/$top.v
+}
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
@@ -88,7 +113,7 @@ foreach cell [get_cells *] {
 }
 set spare_flops 0
 foreach register [all_registers -cells] {
-  if {[regexp {(^|\.)spare_} [get_full_name $register]]} {
+  if {[regexp {(^|[./])spare_} [get_full_name $register]]} {
     incr spare_flops
   }
 }
