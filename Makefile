@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 BUILD := build
 
+# KIT AND FLOW FOLDERS
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 

@@ -172,8 +172,9 @@ top-level testbench, selected by ``+test=NAME``, and the models run under ``make
        top flops need 26 ``clk`` chains and one ``pclk`` chain, against the 16 of the interface
        document.
      - moderate
-     - None yet. The first synthesis recounts, and the chain counts and scan port widths rise
-       if it confirms.
+     - The first synthesis confirmed it (14,721 bank flops). The bank has 20 chains (736 flops
+       each after stitching) and the top 32, so the scan ports are 20 bits at the bank and 112
+       at the tile.
      - floorplan check in CI (chain lengths)
    * - 20
      - A port with a long list for one bank and short lists for the others sends two packets a

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with the SDC's derates and
+uncertainty, hold at FF where the stage has a clock tree (ideal clocks before it). Overflow is
+from global routing, DRC is the router's count, area is the standard-cell area in um2.
+
+=====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
+level  stage   run                  WNS (ps)     TNS (ps)       hold (ps)  overflow  DRC    area       record
+=====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
+bank   place   first netlist        -98.3        n/a            n/a        n/a       n/a    n/a        bank_place.rst
+bank   place   pipelined report     +52.5        0              -21.4      0         n/a    n/a        bank_place.rst
+bank   place   CI netlist           +42.1        0              +8.1       0         n/a    n/a        bank_place.rst
+bank   route   final                +23.4        0              +4.3       0         0      11,121     bank_place.rst
+bank   signoff first whole run      +29.0        0              +3.8       0         0      11,121     bank_signoff_1.rst
+tile   place   flat netlist         -1,081.7     -2,220,000     n/a        80,153    n/a    n/a        tile_place.rst
+tile   place   fenced units         -157.2       -137,805       -11.1      n/a       n/a    20,878     tile_place.rst
+=====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
+
+The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
+run did not produce. The tile's overflow of the first run counts congested gcells.
