@@ -18,12 +18,37 @@ Fix. Synthesis keeps the top units' hierarchy, the floorplan fences each ingress
 port and the switch logic in the north band, and the request path was rewritten so that each
 bank takes its oldest packet from its own head registers.
 
-Second run, fenced units. WNS at SS -157.2 ps, TNS -137,805 ps, 3,169 failing endpoints,
-hold -11.1 ps before repair. The north band holds 26.8% of its area in cells, the south band
+Attempts with kept hierarchy (WNS and TNS at SS after placement, ideal clocks):
+
+=====  ==========================================================  ==============  =========
+run    fences                                                      WNS / TNS (ps)  overflow
+=====  ==========================================================  ==============  =========
+a1     one fence a unit, each ingress in its port's column         -1,959 / -11.6M  not run
+a2     ingress queue control in a full-width switch strip          -936 / -6.6M    not run
+a3     one central control fence for both switches and the         -157 / -138k    304,529
+       ingress control, 45% full
+a4     a3 with the SRAM pairs packed toward the middle             -155 / -69k     276,621
+a5     a4 with the ports' single-bit output flops fenced by pins   -181 / -234k    286,250
+=====  ==========================================================  ==============  =========
+
+a4 is kept. Per-port columns failed because the loop of queue control, the four oldest-first
+selectors and the head and next register loads crossed the tile up to three times in one
+cycle; a central fence keeps that loop together. Overflow counts gcell edges over capacity in
+a trial global route (11.4% of the die for a4), worst where the port buses enter the control
+fence under the SRAM row. The north band is 127.4 um tall against the 145 um that the
+specification derives for two 352-bit paths a port, so the band must grow or the bank shrink.
+
+Run a3 in detail. WNS at SS -157.2 ps, TNS -137,805 ps, 3,169 failing endpoints, hold
+-11.1 ps before repair. The north band holds 26.8% of its area in cells, the south band
 9.5%; the control fence (request and response switches) is at 56.5%. SLVT is 22.2% of the
 cells. The worst paths now run from an ingress buffer's read state (``head_reading``)
 through the request switch's list logic to another ingress's SRAM read address, and from the
-rst_n input through the reset synchronizer's test-mode multiplexer. The tile is still 115 ps
-from the 5% target, which stays open in the pending list.
+rst_n input through the reset synchronizer's test-mode multiplexer. In a4 the worst paths are
+RTL depth: ``rsp_done_valid`` straight into the response allocator (-155 ps, 18 levels,
+about 530 um), the ingress list update's two chained 64-way lookups (-112 ps), the grant to
+head and next register load (-105 ps), and the SRAM refill address chosen from this cycle's
+grants of all four banks (-84 to -157 ps, about 600 ps of logic). The RTL must register the
+refill address and the completion report ahead of the allocator. The tile stays open in the
+pending list.
 
 Not run: the tile's clock tree, routing and sign-off. Picture: pictures/tile_placed.png.

@@ -207,14 +207,14 @@ foreach {column centre stages} $column_specs {
 # Every unit is held to its band, because a cell pulled across the bank row leaves a wire there
 # with no row for a repeater. The north band holds two kinds of fence. Port p, the column above
 # bank p from just under the SRAM row up to the pins, holds the input register of request port
-# p, its SRAMs, the output register of response port p and the flops behind the port's
-# single-bit outputs. Control, a box in the middle of the band from the banks up to the port
-# columns, holds the rest of both switches and of the four ingress units. Their queue control,
-# the oldest-first selectors of all four banks and the loads of the head and next registers
-# close one loop in each cycle, so they are kept together, and the box is only as wide as the
-# logic needs at 45% utilization. Each register of a port fence takes along the multiplexers
-# that feed it alone. The band outside the fences is left to repeaters. The APB block and the
-# core reset synchronizer take the south band between the stage columns, beside their pins.
+# p, its SRAMs and the output register of response port p. Control, a box in the middle of the
+# band from the banks up to the port columns, holds the rest of both switches and of the four
+# ingress units. Their queue control, the oldest-first selectors of all four banks and the loads
+# of the head and next registers close one loop in each cycle, so they are kept together, and
+# the box is only as wide as the logic needs at 45% utilization. Each register of a port fence
+# takes along the multiplexers that feed it alone. The band outside the fences is left to
+# repeaters. The APB block and the core reset synchronizer take the south band between the
+# stage columns, beside their pins.
 proc logic_area {insts} {
   global scan_growth
   set area 0.0
@@ -270,32 +270,6 @@ proc input_register {port} {
 }
 
 # Cells whose names start with one of the prefixes, which are plain text without escapes.
-# The flops that drive the single-bit outputs of port p (ready, credit and response valid),
-# found back from the pins through buffers and inverters.
-proc output_flops {port} {
-  global block
-  set flops {}
-  foreach name [list req${port}_ready req${port}_credit rsp${port}_valid] {
-    set net [[$block findBTerm $name] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-      set driver [flow_net_driver $net]
-      if {$driver eq ""} break
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match DFF* $master]} {
-        lappend flops $inst
-        break
-      }
-      if {![regexp {^(BUF|INV)} $master]} break
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  if {[llength $flops] != 3} {
-    error "found [llength $flops] of the 3 flops behind the single-bit outputs of port $port"
-  }
-  return $flops
-}
-
 proc register_group {prefixes expected} {
   global block
   set members {}
@@ -380,7 +354,7 @@ lappend column_edges $core_right
 
 set data_groups [dict create]
 for {set index 0} {$index < 4} {incr index} {
-  dict set data_groups port$index [concat [input_register $index] [output_flops $index] \
+  dict set data_groups port$index [concat [input_register $index] \
     [register_group [list "u_response_switch.g_output\[$index\]."] 288]]
 }
 absorb_cones data_groups
