@@ -58,6 +58,7 @@ ci-function:
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/tile.function
 
 ci-bank:
+	$(MAKE) synth-bank
 	$(MAKE) place-bank
 	$(MAKE) check-bank
 	python3 scripts/check_placed_slack.py bank $(BUILD)/bank/pnr/reports/4_place_timing.txt signoff/pending
@@ -67,6 +68,7 @@ ci-bank:
 
 ci-tile:
 	$(MAKE) views-bank
+	$(MAKE) synth-tile
 	$(MAKE) place-tile
 	python3 scripts/check_placed_slack.py tile $(BUILD)/tile/pnr/reports/place_timing.txt signoff/pending
 	$(MAKE) $(TILE_PLACED).v
