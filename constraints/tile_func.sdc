@@ -58,10 +58,29 @@ set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports, idle in function
-set_input_delay {*}$core_clock -max 417 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 417 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# The last top chain (bit 31) holds the APB block's pclk registers, so its two ports count from
+# pclk and every other scan port from clk.
+set apb_scan_ports [get_ports {scan_in[31] scan_out[31]}]
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  if {[lsearch -exact $apb_scan_ports $port] < 0} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[lsearch -exact $apb_scan_ports $port] < 0} {
+    lappend core_scan_outputs $port
+  }
+}
+set_input_delay {*}$core_clock -max 417 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 417 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 417 [get_ports {scan_in[31]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$apb_clock -max 417 [get_ports {scan_out[31]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[31]}]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every crossing ends in an amu_sync first stage or in a held

@@ -33,10 +33,23 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
-set core_inputs [get_ports {rst_n req*_valid req*_flit* rsp*_ready rsp*_credit pass_east_in* pass_west_in* scan_in*}]
-set core_outputs [get_ports {req*_ready req*_credit rsp*_valid rsp*_flit* pass_east_out* pass_west_out* scan_out*}]
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# The last top chain (bit 31) holds the APB block's pclk registers, so its two scan ports go
+# with the APB ports.
+set apb_scan_ports [get_ports {scan_in[31] scan_out[31]}]
+set core_inputs {}
+foreach port [get_ports {rst_n req*_valid req*_flit* rsp*_ready rsp*_credit pass_east_in* pass_west_in* scan_in*}] {
+  if {[lsearch -exact $apb_scan_ports $port] < 0} {
+    lappend core_inputs $port
+  }
+}
+set core_outputs {}
+foreach port [get_ports {req*_ready req*_credit rsp*_valid rsp*_flit* pass_east_out* pass_west_out* scan_out*}] {
+  if {[lsearch -exact $apb_scan_ports $port] < 0} {
+    lappend core_outputs $port
+  }
+}
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[31]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[31]}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
