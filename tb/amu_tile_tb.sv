@@ -22,6 +22,12 @@ module amu_tile_tb;
   localparam int APB_WAIT_LIMIT = 16;
   localparam int CONFIG_SETTLE = 10;         // core cycles for a CONFIG write to take effect
 
+  // A bank with its responses held takes its 128 pending packets, fills its 64 assembly
+  // entries and has sent the 12 responses that the tile held credits for.
+  localparam int BANK_CREDITS = 128;
+  localparam int ASSEMBLY_ENTRIES = 64;
+  localparam int ABSORBED = RSP_CREDITS + ASSEMBLY_ENTRIES + BANK_CREDITS;
+
   // CLOCKS AND RESETS
   real    clk_period;
   real    pclk_period;
@@ -467,7 +473,9 @@ module amu_tile_tb;
   task automatic wait_drain(int limit, string what);
     int waited;
     waited = 0;
-    while (!mesh.idle() || scoreboard.outstanding.size() != 0) begin
+    // A flit on req<p>_valid is not yet counted as outstanding, since it is captured at the
+    // coming edge.
+    while (!mesh.idle() || req_valid != 4'b0000 || scoreboard.outstanding.size() != 0) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
@@ -864,9 +872,11 @@ module amu_tile_tb;
   task automatic isolated(int p, int opcode, bit [3:0] mask, int bank, bit [3:0][15:0] address,
                           bit [3:0][63:0] operand);
     int answered;
+    int flits;
     int waited;
     int tag;
     answered = scoreboard.responses;
+    flits = response_flits();
     tag = send(p, opcode, mask, bank, address, operand);
     waited = 0;
     while (scoreboard.responses == answered) begin
@@ -880,10 +890,19 @@ module amu_tile_tb;
 
     // A second grant of one completed response would show within a few cycles.
     wait_cycles(8);
-    if (scoreboard.responses != answered + 1)
-      amu_report::fail($sformatf("port %0d tag %0d: %0d responses to one isolated packet",
-                                 p, tag, scoreboard.responses - answered));
+    if (response_flits() != flits + 1)
+      amu_report::fail($sformatf("port %0d tag %0d: %0d response flits for one isolated packet",
+                                 p, tag, response_flits() - flits));
   endtask
+
+  // Response flits taken by the mesh stop on every port, whether the scoreboard knew them or not
+  function automatic int response_flits();
+    int total;
+    total = 0;
+    for (int q = 0; q < PORTS; q++)
+      total += mesh.tile_sent[q];
+    return total;
+  endfunction
 
   task automatic latency_shape(int p, int shape, int bank);
     int opcode;
@@ -1208,6 +1227,78 @@ module amu_tile_tb;
     read_words(4'hF, 0, 64);
   endtask
 
+  // Stamp distances. Port q = b + 3 (mod 4) stops bank b as in the stamp window, with exactly
+  // as many packets as the bank takes. Then two pairs of ports each queue, at the higher port,
+  // a mask-0 packet, A (a compare-swap of a word from 0 to 1) and 62 fillers, and at the
+  // lower port B (from 0 to 2). While the bank drains, the two queue heads of a pair differ by
+  // 64 down to 1 captures, and the port order favours B. Every A must still execute before
+  // its B.
+  localparam int FILLERS = REQ_CREDITS - 2;
+
+  task automatic stamp_distances(int bank);
+    int     stopper;
+    int     others [3];
+    int     low [2];
+    int     high [2];
+    int     pulses_before;
+    int     waited;
+    longint position;
+    int     a_tag [2];
+    int     b_tag [2];
+    stopper = (bank + 3) % PORTS;
+    for (int p = 0, i = 0; p < PORTS; p++)
+      if (p != stopper) begin
+        others[i] = p;
+        i++;
+      end
+    low[0] = others[0];
+    high[0] = others[1];
+    low[1] = (others[2] < stopper) ? others[2] : stopper;
+    high[1] = (others[2] < stopper) ? stopper : others[2];
+
+    mesh.hold[stopper] = 1'b1;
+    pulses_before = mesh.credit_pulses[stopper];
+    for (int i = 0; i < ABSORBED; i++)
+      void'(send(stopper, 0, 4'hF, bank, addresses(64 + i % 64, 65 + i % 63, 66, 67), operands(1, 2, 3, 4)));
+    waited = 0;
+    while (mesh.credit_pulses[stopper] - pulses_before < ABSORBED && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (mesh.credit_pulses[stopper] - pulses_before != ABSORBED)
+      amu_report::fail($sformatf("stamp distances: bank %0d took %0d packets of port %0d, expected %0d",
+                                 bank, mesh.credit_pulses[stopper] - pulses_before, stopper, ABSORBED));
+
+    position = cycle + 4;
+    for (int pair = 0; pair < 2; pair++) begin
+      void'(send(high[pair], $urandom_range(15), 4'h0, bank, addresses(420 + pair, 0, 0, 0),
+                 operands(random64(), 0, 0, 0), position));
+      position++;
+      a_tag[pair] = send(high[pair], 2, 4'h1, bank, addresses(420 + pair, 0, 0, 0),
+                         operands({32'd1, 32'd0}, 0, 0, 0), position);
+      position++;
+      for (int i = 0; i < FILLERS; i++) begin
+        void'(send(high[pair], 0, 4'h1, bank, addresses(68 + i, 0, 0, 0), operands(1, 0, 0, 0), position));
+        position++;
+      end
+      b_tag[pair] = send(low[pair], 2, 4'h1, bank, addresses(420 + pair, 0, 0, 0),
+                         operands({32'd2, 32'd0}, 0, 0, 0), position);
+      position++;
+    end
+    while (cycle < position + 10)
+      @(negedge clk);
+    mesh.hold[stopper] = 1'b0;
+    wait_drain(3000, "stamp distances");
+    for (int pair = 0; pair < 2; pair++) begin
+      scoreboard.expect_result(high[pair], a_tag[pair], 0, 64'd0,
+                               $sformatf("stamp distances, bank %0d, port %0d ahead of port %0d", bank, high[pair], low[pair]));
+      scoreboard.expect_result(low[pair], b_tag[pair], 0, 64'd1,
+                               $sformatf("stamp distances, bank %0d, port %0d behind port %0d", bank, low[pair], high[pair]));
+    end
+    zero_words(4'(1 << bank), 420, 2);
+  endtask
+
   // TEST: COLLISIONS
   task automatic test_collisions();
     int          w;
@@ -1380,6 +1471,9 @@ module amu_tile_tb;
       zero_words((round == 0) ? 4'h5 : 4'hA, 400, 1);
     end
     traffic_defaults();
+    zero_words(4'hF, 420, 2);
+    for (int b = 0; b < BANKS; b++)
+      stamp_distances(b);
 
     // Packets that share one word each with the next, from four ports
     for (int round = 0; round < 8; round++) begin
@@ -1436,13 +1530,8 @@ module amu_tile_tb;
   endtask
 
   // Every response credit is withheld and port p sends to bank (p + round) % 4 alone, until
-  // nothing drains. Each bank then holds 128 pending packets and 64 completed responses, and
-  // has sent 12, so exactly 204 packets have left each port. After that req<p>_credit must
-  // stay low, and BANK_COUNT must match the pulses.
-  localparam int BANK_CREDITS = 128;
-  localparam int ASSEMBLY_ENTRIES = 64;
-  localparam int ABSORBED = RSP_CREDITS + ASSEMBLY_ENTRIES + BANK_CREDITS;
-
+  // nothing drains. Exactly ABSORBED packets have then left each port, req<p>_credit must stay
+  // low, and BANK_COUNT must match the pulses.
   task automatic full_ingress(int round);
     logic [31:0] sent_before [BANKS];
     logic [31:0] sent_now;
