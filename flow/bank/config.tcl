@@ -40,8 +40,8 @@ set south_control_ports {rst_n scan_en test_mode spare_out*}
 # POWER
 set tap_distance 25.0
 set rail_width 0.018
-set m5_strap {0.12 0.072 2.7 0.300}     ;# width spacing pitch offset; 2.7 um halves the drop of 5.4
-set m6_strap {0.288 0.096 5.4 0.513}
+set m5_strap {0.12 0.072 1.35 0.300}
+set m6_strap {0.288 0.096 2.7 0.513}
 
 # ROUTING
 set signal_layers M2-M6
