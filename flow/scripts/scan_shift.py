@@ -7,41 +7,19 @@ import os
 import re
 import sys
 
+# Local modules are imported from the work tree, which keeps no compiled copies.
+sys.dont_write_bytecode = True
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from netlist import NetlistError, copy_without_pinless, flatten, read_design  # noqa: E402
+from targets import read_targets, target_number  # noqa: E402
+
 CELL_SUFFIX = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R)$")
-PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 
 
 def fail(message):
     print(f"FAIL scan_shift: {message}")
     sys.exit(1)
-
-
-def read_top(netlist, top):
-    """Returns the ports {name: (direction, width)} and the master count of module top."""
-    ports = {}
-    masters = {}
-    inside = False
-    with open(netlist) as handle:
-        for line in handle:
-            if not inside:
-                if re.match(rf"^\s*module\s+{re.escape(top)}\b", line):
-                    inside = True
-                continue
-            if re.match(r"^\s*endmodule\b", line):
-                break
-            declaration = PORT_DECLARATION.match(line)
-            if declaration:
-                direction, high, low, names = declaration.groups()
-                width = abs(int(high) - int(low)) + 1 if high is not None else 1
-                for name in names.split(","):
-                    ports[name.strip()] = (direction, width)
-                continue
-            instance = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
-            if instance and instance.group(1) not in ("module", "assign", "wire", "input", "output"):
-                masters[instance.group(1)] = masters.get(instance.group(1), 0) + 1
-    if not inside:
-        fail(f"no module {top} in {netlist}")
-    return ports, masters
 
 
 def read_models(model_files):
@@ -83,7 +61,21 @@ def write_wrappers(path, masters, models, skip):
         handle.write("\n".join(lines))
 
 
-def write_bench(path, top, ports, chains, cycles, seed, scan_in, scan_out, scan_en, test_mode, clock):
+def write_cell_models(out, models_dir, macro_files, cells):
+    """Writes cells.v for the masters in cells and returns the kit's model files."""
+    model_files = sorted(glob.glob(os.path.join(models_dir, "asap7sc7p5t_*_RVT_TT_*.v")))
+    if not model_files:
+        fail(f"no cell models in {models_dir}")
+    models = read_models(model_files + [os.path.join(models_dir, "empty.v")])
+    macro_names = set()
+    for path in macro_files:
+        with open(path) as handle:
+            macro_names.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+    write_wrappers(os.path.join(out, "cells.v"), cells, models, macro_names)
+    return model_files
+
+
+def write_bench(path, top, ports, chains, cycles, seed, scan_in, scan_out, scan_en, test_mode, clocks):
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     lines.append(f"  localparam CHAINS = {chains};")
     lines.append(f"  localparam CYCLES = {cycles};")
@@ -107,7 +99,7 @@ def write_bench(path, top, ports, chains, cycles, seed, scan_in, scan_out, scan_
             continue
         if name in (scan_en, test_mode):
             value = "1'b1"
-        elif name == clock:
+        elif name in clocks:
             value = "1'b0"
         else:
             value = f"{width}'d0"
@@ -117,8 +109,10 @@ def write_bench(path, top, ports, chains, cycles, seed, scan_in, scan_out, scan_
     lines.append("    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin")
     lines.append(f"      {scan_in} = {{{words}}};")
     lines.append(f"      #5 $display(\"SHIFT %0d %b %b\", cycle, {scan_in}, {scan_out});")
-    lines.append(f"      #5 {clock} = 1'b1;")
-    lines.append(f"      #5 {clock} = 1'b0;")
+    rise = " ".join(f"{clock} = 1'b1;" for clock in clocks)
+    fall = " ".join(f"{clock} = 1'b0;" for clock in clocks)
+    lines.append(f"      #5 {rise}")
+    lines.append(f"      #5 {fall}")
     lines.append("    end")
     lines.append("    $display(\"SHIFT_DONE %0d\", CYCLES);")
     lines.append("    $finish;")
@@ -130,49 +124,61 @@ def write_bench(path, top, ports, chains, cycles, seed, scan_in, scan_out, scan_
 
 
 def bench(arguments):
-    ports, masters = read_top(arguments.netlist, arguments.top)
-    for name in (arguments.scan_in, arguments.scan_out, arguments.scan_en, arguments.clock):
+    try:
+        modules = read_design(arguments.netlist, arguments.top)
+    except (OSError, NetlistError) as error:
+        fail(str(error))
+    ports = modules[arguments.top][0]
+    for name in [arguments.scan_in, arguments.scan_out, arguments.scan_en] + arguments.clock:
         if name not in ports:
-            fail(f"netlist {arguments.netlist} has no port {name}")
+            fail(f"module {arguments.top} has no port {name}")
     chains = ports[arguments.scan_in][1]
     if ports[arguments.scan_out][1] != chains:
         fail(f"{arguments.scan_in} has {chains} bits and {arguments.scan_out} {ports[arguments.scan_out][1]}")
-    scan_flops = sum(count for master, count in masters.items() if master.startswith("SDF"))
-    if scan_flops == 0:
-        fail("no scan flop in the netlist")
 
     os.makedirs(arguments.out, exist_ok=True)
-    model_files = sorted(glob.glob(os.path.join(arguments.models, "asap7sc7p5t_*_RVT_TT_*.v")))
-    if not model_files:
-        fail(f"no cell models in {arguments.models}")
-    models = read_models(model_files + [os.path.join(arguments.models, "empty.v")])
-    macro_names = set()
-    for path in arguments.macro:
-        with open(path) as handle:
-            macro_names.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
-    write_wrappers(os.path.join(arguments.out, "cells.v"), masters, models, macro_names)
+    cells, _ = flatten(arguments.top, modules, lambda master: master not in modules)
+    scan_flops = sum(count for master, count in cells.items() if master.startswith("SDF"))
+    if scan_flops == 0:
+        fail("no scan flop in the netlist")
+    model_files = write_cell_models(arguments.out, arguments.models, arguments.macro, cells)
 
-    # A search up to twice the limit tells an over-long chain from a broken one.
-    longest = 2 * arguments.max_flops
+    # The maximum comes from the level's targets where they are given. A search up to twice
+    # it, unless --longest sets another bound, tells an over-long chain from a broken one.
+    max_flops = arguments.max_flops
+    if arguments.targets:
+        targets = read_targets(arguments.targets)
+        max_flops = int(target_number(targets, "target_max_chain_flops", arguments.targets))
+    longest = arguments.longest or 2 * max_flops
+    if longest < max_flops:
+        fail(f"a search up to {longest} flops cannot hold chains to {max_flops}")
     cycles = longest + arguments.window
     write_bench(os.path.join(arguments.out, "scan_shift_tb.sv"), arguments.top, ports, chains, cycles,
                 arguments.seed, arguments.scan_in, arguments.scan_out, arguments.scan_en,
                 arguments.test_mode, arguments.clock)
 
+    # Fill, taps and decaps have no pins and are left out of the simulated copies.
+    copies = []
+    for index, path in enumerate(arguments.netlist):
+        copy = os.path.join(arguments.out, f"netlist_{index}.v")
+        copy_without_pinless(path, copy)
+        copies.append(os.path.abspath(copy))
+
     with open(os.path.join(arguments.out, "files.f"), "w") as handle:
-        handle.write("-nospecify\n")
-        for path in model_files:
-            handle.write(f"-v {path}\n")
-        handle.write(f"-v {os.path.join(arguments.models, 'empty.v')}\n")
+        for option in arguments.list_option:
+            handle.write(f"{option}\n")
+        for path in model_files + [os.path.join(arguments.models, "empty.v")]:
+            handle.write(f"{arguments.library_option} {path}\n".lstrip())
         for path in arguments.macro:
             handle.write(f"{os.path.abspath(path)}\n")
         handle.write(f"{os.path.abspath(os.path.join(arguments.out, 'cells.v'))}\n")
-        handle.write(f"{os.path.abspath(arguments.netlist)}\n")
+        for copy in copies:
+            handle.write(f"{copy}\n")
         handle.write(f"{os.path.abspath(os.path.join(arguments.out, 'scan_shift_tb.sv'))}\n")
 
     with open(os.path.join(arguments.out, "bench.json"), "w") as handle:
         json.dump({"netlist": arguments.netlist, "chains": chains, "scan_flops": scan_flops,
-                   "max_flops": arguments.max_flops, "longest": longest, "cycles": cycles}, handle, indent=1)
+                   "max_flops": max_flops, "longest": longest, "cycles": cycles}, handle, indent=1)
     print(f"bench: {chains} chains, {scan_flops} scan flops, {cycles} shift cycles")
 
 
@@ -228,7 +234,8 @@ def check(arguments):
     for chain in range(chains):
         found = chain_length(inputs[chain], outputs[chain], info["longest"])
         if found is None:
-            problems.append(f"chain {chain} is broken: no shift delay up to {info['longest']} matches its output")
+            problems.append(f"chain {chain} is broken or longer than {info['longest']} flops: "
+                            f"no shift delay up to {info['longest']} matches its output")
             lines.append(f"{chain}\tbroken\t-")
             continue
         length, inverted = found
@@ -257,25 +264,30 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     make = commands.add_parser("bench")
-    make.add_argument("--netlist", required=True)
+    make.add_argument("--netlist", action="append", required=True)
     make.add_argument("--top", required=True)
     make.add_argument("--out", required=True)
     make.add_argument("--models", required=True)
     make.add_argument("--macro", action="append", default=[])
     make.add_argument("--max-flops", type=int, default=900)
+    make.add_argument("--targets")
+    make.add_argument("--longest", type=int)
     make.add_argument("--window", type=int, default=400)
     make.add_argument("--seed", type=int, default=1)
     make.add_argument("--scan-in", default="scan_in")
     make.add_argument("--scan-out", default="scan_out")
     make.add_argument("--scan-en", default="scan_en")
     make.add_argument("--test-mode", default="test_mode")
-    make.add_argument("--clock", default="clk")
+    make.add_argument("--clock", action="append")
+    make.add_argument("--list-option", action="append", default=[], help="a line that heads the file list")
+    make.add_argument("--library-option", default="", help="the prefix of a cell library file in the list")
     judge = commands.add_parser("check")
     judge.add_argument("--bench", required=True)
     judge.add_argument("--log", required=True)
     judge.add_argument("--report", required=True)
     arguments = parser.parse_args()
     if arguments.command == "bench":
+        arguments.clock = arguments.clock or ["clk"]
         bench(arguments)
     else:
         check(arguments)
