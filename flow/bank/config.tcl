@@ -82,7 +82,7 @@ set hold_buffer_percent 30
 
 # GLOBAL AND DETAILED ROUTE
 set layer_adjustments {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
-set route_bottom_layer M1
+set route_bottom_layer M2            ;# M1 wires over a cell contact break V0.M1.AUX.3
 set route_top_layer M6
 set route_passes 3
 set routed_stages {7_route final}
