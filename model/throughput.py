@@ -31,7 +31,9 @@ class Config:
     older_limit: int = 1             # older packets at one other port that a candidate may pass
     words_in_flops: bool = False     # words of every ingress entry known to the allocator
     head_depth: int = 2              # packets of each queue held in registers
-    head_refill: int = 2             # grant cycle to refilled register, one SRAM read a cycle
+    head_refill: int = 1             # grant cycle to refilled register, one SRAM read a cycle
+    capture_to_freed: bool = True    # a packet captured in a departure cycle fills the freed register
+    report_in_match: bool = False    # the response match sees this cycle's completion reports
     dispatch_sees_pop: bool = True   # lane FIFO room counts the L0 pop of the same cycle
     result_reads: int = 1            # entries of each result queue that the columns see
     response_credits: int = RSP_CREDITS
@@ -302,7 +304,7 @@ class Tile:
         depth = self.config.head_depth
         if len(queue) >= depth:
             following = queue[depth - 1]
-            if following.arrival == cycle:
+            if self.config.capture_to_freed and following.arrival == cycle:
                 following.visible = cycle + 1
             else:
                 self.refills[packet.port].append((cycle + self.config.head_refill - 1, following))
@@ -345,10 +347,16 @@ class Tile:
             del refills[chosen]
 
     def switch_responses(self, cycle):
-        for bank in range(BANKS):
-            port = self.banks[bank].done_now
-            if port is not None:
+        # The match sees the counts, and a report whose bank and port have nothing waiting is
+        # granted in its own cycle, one a port in rotation order. Other reports join the counts.
+        reports = [(bank, self.banks[bank].done_now) for bank in range(BANKS)
+                   if self.banks[bank].done_now is not None]
+        if self.config.report_in_match:
+            for bank, port in reports:
                 self.done_count[bank][port] += 1
+            reports = []
+        bank_waiting = [any(self.done_count[bank]) for bank in range(BANKS)]
+        port_waiting = [any(self.done_count[bank][port] for bank in range(BANKS)) for port in range(PORTS)]
 
         offset = cycle % PORTS
         port_taken = [False] * PORTS
@@ -360,13 +368,24 @@ class Tile:
                     continue
                 port_taken[port] = True
                 self.done_count[bank][port] -= 1
-                self.rsp_credits[port] -= 1
-                self.banks[bank].grants.append((cycle + 1, port))
-                # The flit is on the tile pins at grant + 4, the mesh stop captures it at the
-                # next edge and pulses the credit in that cycle, and the tile may spend the
-                # credit two cycles after the pulse.
-                self.rsp_credit_returns[port].append(cycle + 7 + self.config.response_credit_delay)
+                self.grant_response(bank, port, cycle)
                 break
+
+        reports.sort(key=lambda report: (report[0] - offset) % BANKS)
+        for bank, port in reports:
+            if bank_waiting[bank] or port_waiting[port] or port_taken[port] or self.rsp_credits[port] == 0:
+                self.done_count[bank][port] += 1
+                continue
+            port_taken[port] = True
+            self.grant_response(bank, port, cycle)
+
+    def grant_response(self, bank, port, cycle):
+        self.rsp_credits[port] -= 1
+        self.banks[bank].grants.append((cycle + 1, port))
+        # The flit is on the tile pins at grant + 4, the mesh stop captures it at the next edge
+        # and pulses the credit in that cycle, and the tile may spend the credit two cycles
+        # after the pulse.
+        self.rsp_credit_returns[port].append(cycle + 7 + self.config.response_credit_delay)
 
     def capture(self, cycle):
         captured = [[] for _ in range(BANKS)]
@@ -511,13 +530,16 @@ def uncontended_latency(lanes_used):
 
 
 def cases(base):
+    # The earlier allocators keep the timing with which they were first modelled.
     plan = dataclasses.replace(base, name="plan rule, four rounds", allocator="match",
-                               head_depth=1)
+                               head_depth=1, head_refill=2, report_in_match=True)
     result = [
         base,
         dataclasses.replace(base, name="same, seed + 1", seed=base.seed + 1),
         dataclasses.replace(base, name="same, LANES = 4", lanes=4),
-        dataclasses.replace(base, name="same, refill in grant cycle", head_refill=1),
+        dataclasses.replace(base, name="same, loads a cycle later", head_refill=2,
+                            capture_to_freed=False),
+        dataclasses.replace(base, name="same, reports in the match", report_in_match=True),
         dataclasses.replace(base, name="same, one head register", head_depth=1),
         dataclasses.replace(base, name="same, FIFO room w/o pop", dispatch_sees_pop=False),
     ]

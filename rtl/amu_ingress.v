@@ -16,21 +16,20 @@ module amu_ingress (
   input  wire [9:0]    arrival_stamp,
 
   output wire [3:0]    front_valid,         // list b holds a packet
-  output wire [3:0]    front_ready,         // its first packet is in the head register or the read data
+  output wire [3:0]    front_ready,         // its first packet is in a head register or the read data
   output wire [3:0]    front_reading,       // its first packet is in the read data
   output wire [39:0]   front_stamp,
   output wire [3:0]    second_valid,        // list b holds a second packet
   output wire [39:0]   second_stamp,
   output wire [3:0]    bypass_candidate,    // the input packet would be the first of the empty list b
 
-  output wire [3:0]    head_from_next,      // head and next register loads, in the request switch
-  output wire [3:0]    head_from_read,
-  output wire [3:0]    head_from_input,
-  output wire [3:0]    next_from_read,
-  output wire [3:0]    next_from_input,
+  output wire [3:0]    front_slot,          // head register of list b that holds its first packet
+  output wire [7:0]    slot_from_read,      // head register loads, [2*bank + slot]
+  output wire [7:0]    slot_from_input,
 
-  input  wire [3:0]    grant,               // the first packet of list b leaves
-  input  wire [3:0]    urgent               // after this cycle, list b's first packet is its bank's oldest
+  input  wire [3:0]    grant,               // the first packet of list b leaves, from registers
+  input  wire [3:0]    bypass_taken,        // the input packet leaves for bank b on the capture path
+  input  wire [3:0]    urgent               // list b's first packet is its bank's oldest
 );
 
   genvar b;
@@ -39,9 +38,11 @@ module amu_ingress (
   integer k;
 
   // STATE
-  // The first packet of a list is in the head register, in the read data of this cycle or in
-  // the buffer, and the second one likewise with the next register. Packets further back
-  // are always in the buffer, which keeps them as a linked list.
+  // Each list has two head registers in the request switch, used in turn, and front_slot
+  // names the one that holds its first packet. A departure flips front_slot, and the
+  // register that it frees can be loaded at the same edge. Packets behind the two registers
+  // are in the buffer, which keeps them as a linked list. The request switch forms the grant
+  // from its own registers, so every load, buffer write and read that follows it stays short.
   reg         ready;
   reg         in_valid;
   reg [351:0] in_flit;
@@ -54,10 +55,11 @@ module amu_ingress (
   reg [5:0]   alloc_index;
   reg [3:0]   first_valid;
   reg [3:0]   second_held;          // second_valid of the output, registered
-  reg [3:0]   head_full;
-  reg [3:0]   head_reading;
-  reg [3:0]   next_full;
-  reg [3:0]   next_reading;
+  reg [3:0]   front_index;
+  reg [7:0]   slot_full;            // [2*bank + slot]
+  reg [7:0]   slot_reading;         // the slot's packet is in this cycle's read data
+  reg [3:0]   front_busy;           // the first packet is in its head register or the read data
+  reg [3:0]   second_busy;
   reg [3:0]   list_valid;           // packets in the buffer
   reg [23:0]  list_head;
   reg [23:0]  list_tail;
@@ -69,7 +71,7 @@ module amu_ingress (
   reg [5:0]   read_entry;
 
   wire [383:0] next_entries;
-  wire [639:0] entry_stamps;
+  wire [639:0] next_stamps;
   wire [383:0] read_word;
   wire [39:0]  first_stamp;
   wire [39:0]  second_stamp_held;
@@ -115,7 +117,8 @@ module amu_ingress (
   // ENTRY AFTER THE LIST HEAD
   // Each buffer list keeps its second entry and stamp in registers, so a list head taken by
   // a read is replaced at once. The successor of the new head is looked up in the cycle
-  // after, once for the port, since a port reads one entry a cycle.
+  // after, once for the port, since a port reads one entry a cycle. Every entry keeps the
+  // stamp of its successor beside the link, so the lookup is a single 64-way selection.
   wire [5:0]  lookup_entry;
   wire [9:0]  lookup_stamp;
   reg  [3:0]  after_now_valid;
@@ -136,7 +139,7 @@ module amu_ingress (
   end
 
   assign lookup_entry = next_entries[6*moved_head +: 6];
-  assign lookup_stamp = entry_stamps[10*lookup_entry +: 10];
+  assign lookup_stamp = next_stamps[10*moved_head +: 10];
 
   always @(*) begin
     after_now_valid = after_valid;
@@ -144,76 +147,79 @@ module amu_ingress (
     after_now_stamp = after_stamp;
     for (k = 0; k < 4; k = k + 1) begin
       if (after_pending[k]) begin
-        after_now_valid[k] = list_valid[k] & (moved_head != moved_tail);
+        after_now_valid[k] = moved_head != moved_tail;
         after_now_entry[6*k +: 6] = lookup_entry;
         after_now_stamp[10*k +: 10] = lookup_stamp;
       end
     end
   end
 
-  // LIST POSITIONS AFTER THIS CYCLE'S DEPARTURE
+  // HEAD REGISTER STATE
   wire [3:0] input_for;
-  wire [3:0] leaves;                // the first packet leaves from a register or the read data
+  wire [3:0] leaves;                // the first packet leaves from a head register or the read data
+  wire [3:0] bypassed;              // the input packet leaves on the capture path
+  wire [3:0] load_front;            // the input packet goes to the front head register
+  wire [3:0] load_second;
+  wire [3:0] load_freed;            // the input packet takes the register that this departure frees
   wire [3:0] first_in_buffer;
-  wire [3:0] second_registered;
   wire [3:0] second_in_buffer;
   wire [3:0] third_valid;
   wire [3:0] first_after;
   wire [3:0] second_after;
-  wire [3:0] to_head;
-  wire [3:0] to_next;
+  wire [3:0] input_kept;
   wire [3:0] to_buffer;
-  wire       needs_entry;
 
   assign input_for = {4{in_valid}} & (4'b0001 << in_flit[9:8]);
-  assign leaves = grant & (head_full | head_reading);
-  assign first_in_buffer = first_valid & ~head_full & ~head_reading;
-  assign second_registered = next_full | next_reading;
-  assign second_in_buffer = second_held & ~second_registered;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_state
+      assign front_reading[b] = slot_reading[2*b + front_index[b]];
+    end
+  endgenerate
+
+  assign leaves = grant;
+  assign bypassed = bypass_taken;
+  assign first_in_buffer = first_valid & ~front_busy;
+  assign second_in_buffer = second_held & ~second_busy;
   assign third_valid = (second_in_buffer & after_now_valid) | (~second_in_buffer & list_valid);
   assign first_after = (leaves & second_held) | (~leaves & first_valid);
   assign second_after = (leaves & third_valid) | (~leaves & second_held);
 
-  // A captured packet that is first or second after the departure goes to a register, on
-  // the capture path. Every packet that finds its list in use takes an entry and is written
-  // into the buffer, and the entry goes back a cycle later if the packet went to a register.
-  assign to_head = input_for & ~first_after & ~(grant & ~first_valid);
-  assign to_next = input_for & first_after & ~second_after;
-  assign to_buffer = input_for & first_after & second_after;
-  assign needs_entry = |(input_for & first_valid);
+  // A captured packet goes to a head register when the buffer holds nothing of its list and a
+  // register is free, or is freed by this cycle's departure. Otherwise it goes to the buffer.
+  // The capture path still carries the packet past an empty list.
+  assign load_front = input_for & ~front_busy & ~list_valid;
+  assign load_second = input_for & front_busy & ~second_busy & ~list_valid;
+  assign load_freed = input_for & front_busy & second_busy & ~list_valid & leaves;
+  assign to_buffer = input_for & (list_valid | (front_busy & second_busy)) & ~load_freed;
+  assign input_kept = input_for & ~bypassed;
 
   assign front_valid = first_valid;
-  assign front_ready = head_full | head_reading;
-  assign front_reading = head_reading;
+  assign front_ready = front_busy;
   assign front_stamp = first_stamp;
   assign second_valid = second_held;
   assign second_stamp = second_stamp_held;
   assign bypass_candidate = input_for & ~first_valid;
-
-  assign head_from_next = leaves & next_full;
-  assign head_from_read = (head_reading & ~grant) | (leaves & next_reading);
-  assign head_from_input = to_head;
-  // Read data for the next register is loaded even when it moves on to the head register in
-  // the same cycle, which keeps the grant out of the load enable. next_full tells which.
-  assign next_from_read = next_reading;
-  assign next_from_input = to_next;
+  assign front_slot = front_index;
 
   // REFILL CHOICE
   // One buffer read a cycle: a missing first packet before a missing second one, and among
-  // first packets one that is its bank's oldest, then the lowest bank. A packet written into
-  // the buffer at the coming edge is not in the registered list yet, so it is never read at
-  // the edge that writes it.
+  // first packets one that is its bank's oldest, then the lowest bank. Missing means missing
+  // after this cycle's departure. A packet written into the buffer at the coming edge is not
+  // in the registered list yet, so it is never read at the edge that writes it.
   wire [3:0] head_request;
   wire [3:0] next_request;
   wire [3:0] urgent_request;
   reg  [3:0] refill_head;
   reg  [3:0] refill_next;
   wire [3:0] refill;
+  wire [3:0] refill_front_slot;     // the read goes to the register that front_slot names
+  wire [3:0] refill_other_slot;
   reg  [5:0] read_address;
 
-  assign head_request = (leaves & second_in_buffer) | (~leaves & first_in_buffer);
-  assign next_request = ~head_request & ((leaves & ~second_in_buffer & third_valid) | (~leaves & second_in_buffer));
-  assign urgent_request = head_request & urgent;
+  assign head_request = first_in_buffer | (leaves & ~second_busy & list_valid);
+  assign next_request = (~leaves & front_busy & ~second_busy & list_valid) | (leaves & second_busy & list_valid);
+  assign urgent_request = first_in_buffer & urgent;
 
   always @(*) begin
     refill_head = 4'b0000;
@@ -235,6 +241,8 @@ module amu_ingress (
   end
 
   assign refill = refill_head | refill_next;
+  assign refill_front_slot = (refill_head & ~leaves) | (refill_next & leaves);
+  assign refill_other_slot = (refill_head & leaves) | (refill_next & ~leaves);
 
   always @(*) begin
     read_address = 6'd0;
@@ -246,7 +254,12 @@ module amu_ingress (
 
   // FREE LIST
   // The entry for the next capture is chosen a cycle ahead from the next free bitmap, so the
-  // search is off the capture path.
+  // search is off the capture path. Every captured packet takes the entry, and it goes back a
+  // cycle later if the packet did not go to the buffer, which keeps the bank field and the
+  // grant out of the search. A free entry is always there, because a packet that leaves holds
+  // its request credit for at least two more cycles, so the port never holds more than 63
+  // entries when it captures.
+  wire        needs_entry;
   wire [63:0] alloc_onehot;
   wire [63:0] free_next;
   reg  [7:0]  group_free;
@@ -254,9 +267,10 @@ module amu_ingress (
   reg  [7:0]  group_bits;
   reg  [2:0]  bit_first;
 
+  assign needs_entry = in_valid;
   assign alloc_onehot = 64'd1 << alloc_index;
   assign free_next = (free_entries & ~(alloc_onehot & {64{needs_entry}})) |
-                     ({63'd0, |(head_reading | next_reading)} << read_entry) |
+                     ({63'd0, |slot_reading} << read_entry) |
                      ({63'd0, release_valid} << release_entry);
 
   always @(*) begin
@@ -331,12 +345,51 @@ module amu_ingress (
     end
   end
 
+  // HEAD REGISTER UPDATE
+  // A slot that holds read data is filled at the edge even when its packet leaves in the same
+  // cycle. The packet has then gone and the slot is marked empty, unless a capture or a new
+  // read takes it. front_busy and second_busy repeat the state of the slots in the order of
+  // the list, so the oldest-first search starts from registers.
+  wire [7:0] slot_full_next;
+  wire [7:0] slot_reading_next;
+  wire [7:0] slot_from_refill;
+  wire [3:0] front_index_next;
+  wire [3:0] front_busy_next;
+  wire [3:0] second_busy_next;
+
+  assign front_index_next = front_index ^ leaves;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_slot
+      for (m = 0; m < 2; m = m + 1) begin : g_side
+        wire is_front;
+        wire held;
+
+        assign is_front = (m == 1) ? front_index[b] : ~front_index[b];
+        assign held = slot_full[2*b + m] | slot_reading[2*b + m];
+        assign slot_from_refill[2*b + m] = is_front ? refill_front_slot[b] : refill_other_slot[b];
+        assign slot_from_input[2*b + m] = is_front ? (load_front[b] | load_freed[b]) : load_second[b];
+        assign slot_from_read[2*b + m] = slot_reading[2*b + m];
+        assign slot_reading_next[2*b + m] = slot_from_refill[2*b + m];
+        assign slot_full_next[2*b + m] = is_front ? ((held & ~leaves[b]) | (load_front[b] & ~bypassed[b]) | load_freed[b]) :
+                                                    (held | load_second[b]);
+      end
+
+      wire [1:0] busy_next;
+
+      assign busy_next = slot_full_next[2*b +: 2] | slot_reading_next[2*b +: 2];
+      assign front_busy_next[b] = busy_next[front_index_next[b]];
+      assign second_busy_next[b] = busy_next[~front_index_next[b]];
+    end
+  endgenerate
+
   // CREDIT RETURN
   // Up to four packets of a port leave at one edge, and their credits go out one a cycle.
   wire [2:0] leaving;
   wire [7:0] owed_total;
 
-  assign leaving = {2'd0, grant[0]} + {2'd0, grant[1]} + {2'd0, grant[2]} + {2'd0, grant[3]};
+  assign leaving = {2'd0, leaves[0] | bypassed[0]} + {2'd0, leaves[1] | bypassed[1]} +
+                   {2'd0, leaves[2] | bypassed[2]} + {2'd0, leaves[3] | bypassed[3]};
   assign owed_total = {1'b0, credits_owed} + {5'd0, left_last};
 
   // CONTROL REGISTERS
@@ -365,17 +418,13 @@ module amu_ingress (
       alloc_index <= 6'd0;
       first_valid <= 4'b0000;
       second_held <= 4'b0000;
-      head_full <= 4'b0000;
-      head_reading <= 4'b0000;
-      next_full <= 4'b0000;
-      next_reading <= 4'b0000;
+      front_index <= 4'b0000;
+      slot_full <= 8'd0;
+      slot_reading <= 8'd0;
+      front_busy <= 4'b0000;
+      second_busy <= 4'b0000;
       list_valid <= 4'b0000;
-      list_head <= 24'd0;
-      list_tail <= 24'd0;
-      stamp_of_list_head <= 40'd0;
       after_valid <= 4'b0000;
-      after_entry <= 24'd0;
-      after_stamp <= 40'd0;
       after_pending <= 4'b0000;
       read_entry <= 6'd0;
     end else begin
@@ -387,34 +436,39 @@ module amu_ingress (
       release_entry <= alloc_index;
       free_entries <= free_next;
       alloc_index <= {group_first, bit_first};
-      first_valid <= first_after | to_head;
-      second_held <= second_after | to_next;
-      head_full <= (leaves & second_registered) | (~leaves & (head_full | head_reading)) | to_head;
-      head_reading <= refill_head;
-      next_full <= (~grant & (next_full | next_reading)) | to_next;
-      next_reading <= refill_next;
+      first_valid <= first_after | input_kept;
+      second_held <= second_after | (input_kept & first_after);
+      front_index <= front_index_next;
+      slot_full <= slot_full_next;
+      slot_reading <= slot_reading_next;
+      front_busy <= front_busy_next;
+      second_busy <= second_busy_next;
       list_valid <= list_valid_next;
-      list_head <= list_head_next;
-      list_tail <= list_tail_next;
-      stamp_of_list_head <= list_stamp_next;
       after_valid <= after_valid_next;
-      after_entry <= after_entry_next;
-      after_stamp <= after_stamp_next;
       after_pending <= after_pending_next;
       read_entry <= read_address;
     end
   end
 
+  // List pointers and stamps are read only under their valid bits, so they take no reset,
+  // which keeps them off the late end of the reset tree.
+  always @(posedge control_clk) begin
+    list_head <= list_head_next;
+    list_tail <= list_tail_next;
+    stamp_of_list_head <= list_stamp_next;
+    after_entry <= after_entry_next;
+    after_stamp <= after_stamp_next;
+  end
+
   assign req_credit = credit;
 
-  // ENTRY LINKS AND STAMPS
+  // ENTRY LINKS
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
       localparam [5:0] ENTRY = e;
       reg [5:0] next_entry;
-      reg [9:0] stamp;
+      reg [9:0] next_stamp;
       wire      link_clk;
-      wire      stamp_clk;
 
       amu_clock_gate u_gate_link (
         .clk         (clk),
@@ -425,21 +479,11 @@ module amu_ingress (
 
       always @(posedge link_clk) begin
         next_entry <= alloc_index;
-      end
-
-      amu_clock_gate u_gate_stamp (
-        .clk         (clk),
-        .enable      (needs_entry & alloc_onehot[e]),
-        .test_enable (scan_en),
-        .gated_clk   (stamp_clk)
-      );
-
-      always @(posedge stamp_clk) begin
-        stamp <= arrival_stamp;
+        next_stamp <= arrival_stamp;
       end
 
       assign next_entries[6*e +: 6] = next_entry;
-      assign entry_stamps[10*e +: 10] = stamp;
+      assign next_stamps[10*e +: 10] = next_stamp;
     end
   endgenerate
 
@@ -457,7 +501,7 @@ module amu_ingress (
         .read_enable   (|refill),
         .read_address  (read_address),
         .read_data     (read_word[64*m +: 64]),
-        .write_enable  (needs_entry),
+        .write_enable  (|to_buffer),
         .write_address (alloc_index),
         .write_data    (write_word[64*m +: 64])
       );
@@ -468,47 +512,41 @@ module amu_ingress (
   assign read_word_unused = read_word[383:352];
 
   // STAMPS OF THE FIRST AND SECOND PACKETS
-  // A packet in the buffer shows the stamp of the buffer's list head, which is the first
+  // first and second hold the stamps of the packets in the two head registers, in the order of
+  // the list. A register takes its packet's stamp with the packet's read or capture. A first or
+  // second packet in the buffer shows the stamp of the buffer's list head, which is the first
   // packet when that is in the buffer and otherwise the second.
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_list
       reg  [9:0] first;
       reg  [9:0] second;
-      wire       first_clk;
-      wire       second_clk;
+      wire [9:0] slot0_stamp;
+      wire [9:0] slot1_stamp;
+      wire [9:0] slot0_next;
+      wire [9:0] slot1_next;
+      wire       stamp_clk;
 
-      amu_clock_gate u_gate_first (
+      assign slot0_stamp = front_index[b] ? second : first;
+      assign slot1_stamp = front_index[b] ? first : second;
+      assign slot0_next = slot_from_refill[2*b] ? stamp_of_list_head[10*b +: 10] :
+                          slot_from_input[2*b] ? arrival_stamp : slot0_stamp;
+      assign slot1_next = slot_from_refill[2*b + 1] ? stamp_of_list_head[10*b +: 10] :
+                          slot_from_input[2*b + 1] ? arrival_stamp : slot1_stamp;
+
+      amu_clock_gate u_gate_stamp (
         .clk         (clk),
-        .enable      (refill_head[b] | (leaves[b] & second_registered[b]) | to_head[b]),
+        .enable      ((|slot_from_refill[2*b +: 2]) | (|slot_from_input[2*b +: 2]) | leaves[b]),
         .test_enable (scan_en),
-        .gated_clk   (first_clk)
+        .gated_clk   (stamp_clk)
       );
 
-      always @(posedge first_clk) begin
-        if (refill_head[b])
-          first <= stamp_of_list_head[10*b +: 10];
-        else if (to_head[b])
-          first <= arrival_stamp;
-        else
-          first <= second;
+      always @(posedge stamp_clk) begin
+        first <= front_index_next[b] ? slot1_next : slot0_next;
+        second <= front_index_next[b] ? slot0_next : slot1_next;
       end
 
-      amu_clock_gate u_gate_second (
-        .clk         (clk),
-        .enable      (refill_next[b] | to_next[b]),
-        .test_enable (scan_en),
-        .gated_clk   (second_clk)
-      );
-
-      always @(posedge second_clk) begin
-        if (refill_next[b])
-          second <= stamp_of_list_head[10*b +: 10];
-        else
-          second <= arrival_stamp;
-      end
-
-      assign first_stamp[10*b +: 10] = first_in_buffer[b] ? stamp_of_list_head[10*b +: 10] : first;
-      assign second_stamp_held[10*b +: 10] = second_registered[b] ? second : stamp_of_list_head[10*b +: 10];
+      assign first_stamp[10*b +: 10] = front_busy[b] ? first : stamp_of_list_head[10*b +: 10];
+      assign second_stamp_held[10*b +: 10] = second_busy[b] ? second : stamp_of_list_head[10*b +: 10];
     end
   endgenerate
 

@@ -16,14 +16,13 @@ module amu_request_switch (
   input  wire [159:0]  second_stamp,
   input  wire [15:0]   bypass_candidate,
   input  wire [15:0]   front_reading,
-  input  wire [15:0]   head_from_next,
-  input  wire [15:0]   head_from_read,
-  input  wire [15:0]   head_from_input,
-  input  wire [15:0]   next_from_read,
-  input  wire [15:0]   next_from_input,
+  input  wire [15:0]   front_slot,
+  input  wire [31:0]   slot_from_read,     // [8*port + 2*bank + slot]
+  input  wire [31:0]   slot_from_input,
   input  wire [1407:0] read_flit,          // refill paths, [352*port]
-  output wire [15:0]   grant,              // [4*port + bank]
-  output wire [15:0]   urgent,
+  output wire [15:0]   grant,              // [4*port + bank], the first packet of the list leaves
+  output wire [15:0]   bypass_taken,       // the input packet leaves on its capture path
+  output wire [15:0]   urgent,             // the first packet of the list is its bank's oldest
 
   input  wire [3:0]    bank_req_ready,
   input  wire [3:0]    bank_req_credit,
@@ -41,15 +40,14 @@ module amu_request_switch (
   // Stamps of one bank are compared as signed differences modulo 1024, which is exact while
   // the live stamps of a bank span less than 512. Packets leave each bank in stamp order, so
   // the span is at most the 256 packets that the four ingress buffers hold. On equal stamps
-  // the packet of the lower port is older, and first_lower tells which port that is.
+  // the packet of the lower port is older, and first_lower tells which port that is. The sign
+  // of the difference is formed from a 9-bit comparison, which is shorter than a subtraction.
   function stamp_older;
     input [9:0] first;
     input [9:0] second;
     input       first_lower;
-    reg   [9:0] difference;
     begin
-      difference = first - second;
-      stamp_older = difference[9] | ((difference == 10'd0) & first_lower);
+      stamp_older = (first[9] ^ second[9] ^ (first[8:0] < second[8:0])) | ((first == second) & first_lower);
     end
   endfunction
 
@@ -83,50 +81,49 @@ module amu_request_switch (
     end
   end
 
-  // HEAD AND NEXT REGISTERS
+  // HEAD REGISTERS
   // The first two packets of each list wait here, beside the crossbar register of their
-  // bank. The ingress decides every load.
+  // bank, in two registers used in turn. The ingress decides every load, and front_slot names
+  // the register that holds the first packet.
   wire [5631:0] head_flit;                   // [1408*port + 352*bank]
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_port_lists
       for (b = 0; b < 4; b = b + 1) begin : g_list
-        reg [351:0] head;
-        reg [351:0] next;
-        wire        head_clk;
-        wire        next_clk;
+        reg [351:0] slot0;
+        reg [351:0] slot1;
+        wire        slot0_clk;
+        wire        slot1_clk;
 
-        amu_clock_gate u_gate_head (
+        amu_clock_gate u_gate_slot0 (
           .clk         (clk),
-          .enable      (head_from_next[4*i + b] | head_from_read[4*i + b] | head_from_input[4*i + b]),
+          .enable      (slot_from_read[8*i + 2*b] | slot_from_input[8*i + 2*b]),
           .test_enable (scan_en),
-          .gated_clk   (head_clk)
+          .gated_clk   (slot0_clk)
         );
 
-        always @(posedge head_clk) begin
-          if (head_from_next[4*i + b])
-            head <= next;
-          else if (head_from_read[4*i + b])
-            head <= read_flit[352*i +: 352];
+        always @(posedge slot0_clk) begin
+          if (slot_from_input[8*i + 2*b])
+            slot0 <= input_flit[352*i +: 352];
           else
-            head <= input_flit[352*i +: 352];
+            slot0 <= read_flit[352*i +: 352];
         end
 
-        amu_clock_gate u_gate_next (
+        amu_clock_gate u_gate_slot1 (
           .clk         (clk),
-          .enable      (next_from_read[4*i + b] | next_from_input[4*i + b]),
+          .enable      (slot_from_read[8*i + 2*b + 1] | slot_from_input[8*i + 2*b + 1]),
           .test_enable (scan_en),
-          .gated_clk   (next_clk)
+          .gated_clk   (slot1_clk)
         );
 
-        always @(posedge next_clk) begin
-          if (next_from_input[4*i + b])
-            next <= input_flit[352*i +: 352];
+        always @(posedge slot1_clk) begin
+          if (slot_from_input[8*i + 2*b + 1])
+            slot1 <= input_flit[352*i +: 352];
           else
-            next <= read_flit[352*i +: 352];
+            slot1 <= read_flit[352*i +: 352];
         end
 
-        assign head_flit[1408*i + 352*b +: 352] = head;
+        assign head_flit[1408*i + 352*b +: 352] = front_slot[4*i + b] ? slot1 : slot0;
       end
     end
   endgenerate
@@ -168,30 +165,37 @@ module amu_request_switch (
 
   // GRANT AND CROSSBAR REGISTERS
   // Each bank takes its oldest packet. That is the oldest first packet of its four lists,
-  // and it goes when its data is in a head register or in this cycle's read data. With all
-  // four lists empty the bank takes an input packet on a capture path, lowest port first.
-  // A port may send to several banks at one edge.
-  reg  [3:0] crossbar_valid;
-  wire       valid_clk;
+  // and it goes when its data is in a head register or in this cycle's read data. The oldest
+  // list is found a cycle ahead, for the lists as they will be after this cycle's grants and
+  // captures, and held in urgent_held, so the grant and the crossbar select come from
+  // registers. A packet captured now is younger than every packet already held, and of those
+  // captured at one edge the lower port is older. With all four lists empty the bank takes an
+  // input packet on a capture path, lowest port first. A port may send to several banks at
+  // one edge.
+  reg  [15:0] urgent_held;                   // [4*port + bank]
+  wire [15:0] oldest_after;
+  reg  [3:0]  crossbar_valid;
+  wire        valid_clk;
+  wire        urgent_clk;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_bank
       wire [3:0] valid;
       wire [3:0] ready;
       wire [3:0] bypass;
-      wire [3:0] oldest;
       wire [3:0] first_bypass;
       wire [3:0] take_front;
       wire [3:0] take_input;
       wire [3:0] after_valid;
+      wire [3:0] entering;                   // the input packet becomes the first of its list
+      wire [3:0] taken;
       wire       has_credit;
       wire       any_front;
 
       assign has_credit = bank_credit[8*b +: 8] != 8'd0;
 
       for (i = 0; i < 4; i = i + 1) begin : g_port
-        wire [3:0] beats;                    // front of port i is older than that of port j
-        wire [3:0] beats_after;              // the same after this cycle's grant
+        wire [3:0] beats_after;              // port i's first packet is older than port j's, after the grant
 
         assign valid[i] = front_valid[4*i + b];
         assign ready[i] = front_ready[4*i + b];
@@ -199,7 +203,6 @@ module amu_request_switch (
 
         for (j = 0; j < 4; j = j + 1) begin : g_other
           if (j == i) begin : g_self
-            assign beats[j] = 1'b1;
             assign beats_after[j] = 1'b1;
           end else begin : g_pair
             wire front_front;
@@ -212,26 +215,26 @@ module amu_request_switch (
                                               (i < j) ? 1'b1 : 1'b0);
             assign front_second = ~stamp_older(second_stamp[40*j + 10*b +: 10], front_stamp[40*i + 10*b +: 10],
                                                (j < i) ? 1'b1 : 1'b0);
-            assign beats[j] = ~valid[j] | front_front;
             assign beats_after[j] = take_front[i] ? (~valid[j] | second_front) :
                                     take_front[j] ? (~second_valid[4*j + b] | front_second) :
-                                    beats[j];
+                                    (~valid[j] | front_front);
           end
         end
 
-        assign oldest[i] = valid[i] & (&beats);
         assign first_bypass[i] = bypass[i] & ~(|(bypass & ((4'b0001 << i) - 4'b0001)));
-        assign take_front[i] = has_credit & oldest[i] & ready[i];
+        assign take_front[i] = has_credit & urgent_held[4*i + b] & ready[i];
         assign take_input[i] = has_credit & ~any_front & first_bypass[i];
         assign after_valid[i] = take_front[i] ? second_valid[4*i + b] : valid[i];
-
-        // Only a front waiting in the buffer uses this, to order the reads of its port.
-        assign urgent[4*i + b] = after_valid[i] & (&beats_after);
-        assign grant[4*i + b] = take_front[i] | take_input[i];
+        assign entering[i] = arrival_for[4*i + b] & ~after_valid[i] & ~take_input[i];
+        assign oldest_after[4*i + b] = (after_valid[i] & (&beats_after)) |
+                                       (entering[i] & ~(|after_valid) & ~(|(entering & ((4'b0001 << i) - 4'b0001))));
+        assign grant[4*i + b] = take_front[i];
+        assign bypass_taken[4*i + b] = take_input[i];
       end
 
       assign any_front = |valid;
-      assign bank_granted[b] = |(take_front | take_input);
+      assign taken = take_front | take_input;
+      assign bank_granted[b] = |taken;
 
       // Crossbar register above bank b
       reg [1:0]   port;
@@ -262,7 +265,7 @@ module amu_request_switch (
         if (reset)
           port <= 2'd0;
         else
-          port <= {grant[8 + b] | grant[12 + b], grant[4 + b] | grant[12 + b]};
+          port <= {taken[2] | taken[3], taken[1] | taken[3]};
         flit <= selected;
       end
 
@@ -270,6 +273,22 @@ module amu_request_switch (
       assign bank_req_flit[352*b +: 352] = flit;
     end
   endgenerate
+
+  amu_clock_gate u_gate_urgent (
+    .clk         (clk),
+    .enable      (reset | (|front_valid) | (|input_valid) | (|urgent_held)),
+    .test_enable (scan_en),
+    .gated_clk   (urgent_clk)
+  );
+
+  always @(posedge urgent_clk) begin
+    if (reset)
+      urgent_held <= 16'd0;
+    else
+      urgent_held <= oldest_after;
+  end
+
+  assign urgent = urgent_held;
 
   amu_clock_gate u_gate_valid (
     .clk         (clk),

@@ -92,13 +92,12 @@ module amu_tile (
   wire [159:0]  second_stamp;
   wire [15:0]   bypass_candidate;
   wire [15:0]   front_reading;
-  wire [15:0]   head_from_next;
-  wire [15:0]   head_from_read;
-  wire [15:0]   head_from_input;
-  wire [15:0]   next_from_read;
-  wire [15:0]   next_from_input;
+  wire [15:0]   front_slot;
+  wire [31:0]   slot_from_read;
+  wire [31:0]   slot_from_input;
   wire [1407:0] read_flit;
   wire [15:0]   grant;
+  wire [15:0]   bypass_taken;
   wire [15:0]   urgent;
 
   amu_ingress u_ingress0 (
@@ -121,12 +120,11 @@ module amu_tile (
     .second_stamp     (second_stamp[39:0]),
     .bypass_candidate (bypass_candidate[3:0]),
     .front_reading    (front_reading[3:0]),
-    .head_from_next   (head_from_next[3:0]),
-    .head_from_read   (head_from_read[3:0]),
-    .head_from_input  (head_from_input[3:0]),
-    .next_from_read   (next_from_read[3:0]),
-    .next_from_input  (next_from_input[3:0]),
+    .front_slot       (front_slot[3:0]),
+    .slot_from_read   (slot_from_read[7:0]),
+    .slot_from_input  (slot_from_input[7:0]),
     .grant            (grant[3:0]),
+    .bypass_taken     (bypass_taken[3:0]),
     .urgent           (urgent[3:0])
   );
 
@@ -150,12 +148,11 @@ module amu_tile (
     .second_stamp     (second_stamp[79:40]),
     .bypass_candidate (bypass_candidate[7:4]),
     .front_reading    (front_reading[7:4]),
-    .head_from_next   (head_from_next[7:4]),
-    .head_from_read   (head_from_read[7:4]),
-    .head_from_input  (head_from_input[7:4]),
-    .next_from_read   (next_from_read[7:4]),
-    .next_from_input  (next_from_input[7:4]),
+    .front_slot       (front_slot[7:4]),
+    .slot_from_read   (slot_from_read[15:8]),
+    .slot_from_input  (slot_from_input[15:8]),
     .grant            (grant[7:4]),
+    .bypass_taken     (bypass_taken[7:4]),
     .urgent           (urgent[7:4])
   );
 
@@ -179,12 +176,11 @@ module amu_tile (
     .second_stamp     (second_stamp[119:80]),
     .bypass_candidate (bypass_candidate[11:8]),
     .front_reading    (front_reading[11:8]),
-    .head_from_next   (head_from_next[11:8]),
-    .head_from_read   (head_from_read[11:8]),
-    .head_from_input  (head_from_input[11:8]),
-    .next_from_read   (next_from_read[11:8]),
-    .next_from_input  (next_from_input[11:8]),
+    .front_slot       (front_slot[11:8]),
+    .slot_from_read   (slot_from_read[23:16]),
+    .slot_from_input  (slot_from_input[23:16]),
     .grant            (grant[11:8]),
+    .bypass_taken     (bypass_taken[11:8]),
     .urgent           (urgent[11:8])
   );
 
@@ -208,12 +204,11 @@ module amu_tile (
     .second_stamp     (second_stamp[159:120]),
     .bypass_candidate (bypass_candidate[15:12]),
     .front_reading    (front_reading[15:12]),
-    .head_from_next   (head_from_next[15:12]),
-    .head_from_read   (head_from_read[15:12]),
-    .head_from_input  (head_from_input[15:12]),
-    .next_from_read   (next_from_read[15:12]),
-    .next_from_input  (next_from_input[15:12]),
+    .front_slot       (front_slot[15:12]),
+    .slot_from_read   (slot_from_read[31:24]),
+    .slot_from_input  (slot_from_input[31:24]),
     .grant            (grant[15:12]),
+    .bypass_taken     (bypass_taken[15:12]),
     .urgent           (urgent[15:12])
   );
 
@@ -240,13 +235,12 @@ module amu_tile (
     .second_stamp     (second_stamp),
     .bypass_candidate (bypass_candidate),
     .front_reading    (front_reading),
-    .head_from_next   (head_from_next),
-    .head_from_read   (head_from_read),
-    .head_from_input  (head_from_input),
-    .next_from_read   (next_from_read),
-    .next_from_input  (next_from_input),
+    .front_slot       (front_slot),
+    .slot_from_read   (slot_from_read),
+    .slot_from_input  (slot_from_input),
     .read_flit        (read_flit),
     .grant            (grant),
+    .bypass_taken     (bypass_taken),
     .urgent           (urgent),
     .bank_req_ready   (bank_req_ready),
     .bank_req_credit  (bank_req_credit),
