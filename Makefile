@@ -20,6 +20,11 @@ include $(sort $(wildcard tools/*.mk))
 all: place-bank place-tile
 
 SIGNOFF_JOBS ?= 4
+
+# The checks of the sign-off command that CI runs on each routed level: legal placement and
+# macros, a connected grid, routing rules and opens, constraints that cover every endpoint and
+# exceptions that match, and slack at every corner. Pending rows still apply.
+LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
 BANK_PLACED := $(BUILD)/bank/pnr/4_place
 TILE_PLACED := $(BUILD)/tile/pnr/3_2_place
 
@@ -54,17 +59,22 @@ ci: ci-function ci-bank ci-tile
 
 ci-function:
 	python3 scripts/design_json.py --check
-	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bank.function
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/tile.function
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bank.function
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tile.function
+	$(MAKE) check-bench-figures BENCH_RUN=$(BUILD)/signoff/tile.function
 
 ci-bank:
 	$(MAKE) synth-bank
 	$(MAKE) place-bank
 	$(MAKE) check-bank
+	$(MAKE) reset-check-bank
 	python3 scripts/check_placed_slack.py bank $(BUILD)/bank/pnr/reports/4_place_timing.txt signoff/pending
-	$(MAKE) $(BANK_PLACED).v
-	$(MAKE) eqcheck-bank BANK_EQ_NETLIST=$(BANK_PLACED).v
 	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_PLACED).def --out $(BUILD)/signoff/bank.early
+	$(MAKE) finish-bank
+	$(MAKE) check-bank-layout
+	$(MAKE) scan-sim-bank
+	$(MAKE) eqcheck-bank BANK_EQ_NETLIST=$(BUILD)/bank/pnr/final.v
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/bank.layout
 
 ci-tile:
 	$(MAKE) views-bank
