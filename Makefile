@@ -55,7 +55,7 @@ $(TILE_PLACED).v: $(TILE_PLACED).def flow/scripts/write_netlist.tcl
 	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-bank ci-tile
+ci: tools-present ci-function ci-bank ci-tile
 
 ci-function:
 	python3 scripts/design_json.py --check
