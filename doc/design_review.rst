@@ -5,8 +5,9 @@ The tile plan was checked before design work by working concrete cases through i
 counts against the floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows 1 to 9 come from the first review of the plan, rows 10 to 12 from the second,
-and rows 13 to 21 were found while writing the AMU tile plan. Testbench runs are those of the
-top-level testbench, selected by ``+test=NAME``, and the models run under ``make model``.
+rows 13 to 21 were found while writing the AMU tile plan, and rows 22 and 23 came from the first
+placements and sign-off runs. Testbench runs are those of the top-level testbench, selected by
+``+test=NAME``, and the models run under ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,21 @@ top-level testbench, selected by ``+test=NAME``, and the models run under ``make
      - None for the figures, since returns two and four cycles later still give 94%. The
        model is to follow the interface timing.
      - throughput model cases with a later return, ``credits``
+   * - 22
+     - After the first tile placement the request switch decided each grant, the 352-bit head
+       and next register loads and the ingress SRAM read address in one cycle, from a search
+       over all four ports, and the response match took the completion report as it crossed
+       the north band. Placed WNS at SS was -155 ps.
+     - serious
+     - Each bank's oldest list is found a cycle ahead, the two head registers are used in turn,
+       each buffer entry keeps its successor's stamp, and the response match reads registered
+       counts. Deciding refills from registers without the read data path first cost 4 points
+       of acceptance in the throughput model (89%), so a first packet can still leave straight
+       from the read data. Latency and acceptance are unchanged.
+     - tile placement (``place_timing.txt``), throughput model, ``workload``, ``latency``
+   * - 23
+     - The bank's static drop was 0.79% against its 0.5% share, at every SRAM, because three
+       M5 straps a rail crossed each macro and fed its 12 mA.
+     - moderate
+     - M5 straps at 1.35 um and M6 straps at 2.7 um. The drop is 0.40%.
+     - ``ir`` of the bank's whole sign-off run
