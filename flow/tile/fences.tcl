@@ -1,7 +1,7 @@
 # Cells that repair and the clock tree add belong to no group, and the legalizer moves every
 # such cell out of all fences, which here leaves only the ends of the south band. Each one
-# therefore joins the fence that it stands in. One left over the bank row, where there are no
-# rows, joins the nearest fence.
+# therefore joins the fence that it stands in. One left over the bank row joins the nearest
+# fence, unless it stands in the rows of the middle channel.
 proc join_fences {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -21,6 +21,19 @@ proc join_fences {} {
     }
     if {$bank_high eq {} || [$box yMax] > $bank_high} {
       set bank_high [$box yMax]
+    }
+  }
+
+  set channel {}
+  foreach row [$block getRows] {
+    if {![string match channel_row_* [$row getName]]} continue
+    set box [$row getBBox]
+    if {$channel eq {}} {
+      set channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $channel x0 y0 x1 y1
+      set channel [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     }
   }
 
@@ -46,7 +59,12 @@ proc join_fences {} {
         set nearest $group
       }
     }
-    if {$inside eq {} && $y > $bank_low && $y < $bank_high} {
+    set in_channel 0
+    if {$channel ne {}} {
+      lassign $channel x0 y0 x1 y1
+      set in_channel [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+    }
+    if {$inside eq {} && $y > $bank_low && $y < $bank_high && !$in_channel} {
       set inside $nearest
     }
     if {$inside ne {}} {

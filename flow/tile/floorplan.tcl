@@ -11,25 +11,29 @@ proc um {value} {
 }
 
 # OUTLINE FROM THE BANK
-# The die follows the bank's LEF: four banks in a row, three channels and two edge margins
-# across, and the height from the 1.6:1 aspect ratio.
+# The height stacks the south band, the bank row and the north band, and the width follows
+# from the 1.6:1 aspect ratio. The banks stand in one row with 12 um channels, and what is
+# left of the width is split into two equal edge margins.
 set bank_master [$db findMaster amu_bank]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 set channel 12.0
-set edge_margin 14.0
 set south_band 48.0
+set north_band_min 165.0
 set aspect 1.6
 
-# A width on a 0.008 um step keeps the height on the 0.001 um manufacturing grid.
-set die_width [flow_snap [expr {4 * $bank_width + 3 * $channel + 2 * $edge_margin}] 0.008]
-set die_height [expr {$die_width / $aspect}]
+# A height on a 0.005 um step keeps the width on the 0.001 um manufacturing grid.
+set die_height [flow_snap [expr {$south_band + $bank_height + $north_band_min}] 0.005 up]
+set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
 set north_band [expr {$die_height - $south_band - $bank_height}]
+set edge_margin [expr {($die_width - 4 * $bank_width - 3 * $channel) / 2}]
+if {$edge_margin < $channel} {
+  error "edge margins of [format %.3f $edge_margin] um are narrower than the channels"
+}
 
-# The crossbars need about 76 um of band and the SRAM row about 34 um.
-if {$north_band < 110.0} {
-  error "north band of [format %.3f $north_band] um is under the 110 um that the crossbars\
-    and SRAM row need"
+set die_aspect [expr {$die_width / $die_height}]
+if {$die_aspect < 1.59 || $die_aspect > 1.61} {
+  error "aspect ratio [format %.4f $die_aspect] is outside 1.59 to 1.61"
 }
 
 set core_margin 1.08
@@ -128,15 +132,33 @@ foreach inst [flow_find_insts fakeregfile_64x64] {
 }
 
 # CHANNEL BLOCKAGES
-# The bank channels and edge margins carry wires between the bands only, so they get no cells
-# and no rows; rows there would hold only taps under the blockage.
+# The bank channels and edge margins carry wires between the bands, so they get no logic. The
+# middle channel keeps rows under a soft blockage, because the clock enters below it and its
+# trunk to the north band needs repeaters on the way. Without them the trunk crossed the bank
+# row as one wire with edges of 240 ps. The other channels and the margins get no rows.
 set core [$block getCoreArea]
 set bank_top [expr {$south_band + $bank_height}]
+set middle_low [expr {[lindex $bank_x 1] + $bank_width}]
+set middle_high [lindex $bank_x 2]
+set channel_rows {}
+set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > round($south_band * $dbu) && [$box yMin] < round($bank_top * $dbu)} {
+    if {[$box yMin] >= round($south_band * $dbu) && [$box yMax] <= round($bank_top * $dbu)} {
+      lappend channel_rows [list [$box yMin] [$row getOrient]]
+    }
     odb::dbRow_destroy $row
   }
+}
+set site_x [$site getWidth]
+set channel_x [expr {int(ceil(round(($middle_low + 2.0) * $dbu) / double($site_x))) * $site_x}]
+set channel_sites [expr {int((round(($middle_high - 2.0) * $dbu) - $channel_x) / $site_x)}]
+set index 0
+foreach row $channel_rows {
+  lassign $row y orient
+  odb::dbRow_create $block "channel_row_$index" $site $channel_x $y $orient HORIZONTAL $channel_sites $site_x
+  incr index
 }
 set channel_edges [list [um [$core xMin]]]
 foreach x $bank_x {
@@ -144,8 +166,11 @@ foreach x $bank_x {
 }
 lappend channel_edges [um [$core xMax]]
 foreach {low high} $channel_edges {
-  odb::dbBlockage_create $block [expr {round($low * $dbu)}] [expr {round($south_band * $dbu)}] \
-    [expr {round($high * $dbu)}] [expr {round($bank_top * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($low * $dbu)}] [expr {round($south_band * $dbu)}] \
+    [expr {round($high * $dbu)}] [expr {round($bank_top * $dbu)}]]
+  if {$low == $middle_low} {
+    $blockage setSoft
+  }
 }
 
 # Soft blockages keep logic out of the SRAM pin channels but let hold buffers in.
@@ -211,7 +236,7 @@ foreach {column centre stages} $column_specs {
 # band from the banks up to the port columns, holds the rest of both switches and of the four
 # ingress units. Their queue control, the oldest-first selectors of all four banks and the loads
 # of the head and next registers close one loop in each cycle, so they are kept together, and
-# the box is only as wide as the logic needs at 45% utilization. Each register of a port fence
+# the box is only as wide as the logic needs at 40% utilization. The input register of a port
 # takes along the multiplexers that feed it alone. The band outside the fences is left to
 # repeaters. The APB block and the core reset synchronizer take the south band between the
 # stage columns, beside their pins.
@@ -265,6 +290,62 @@ proc input_register {port} {
   }
   if {[llength $members] < 352} {
     error "req${port}_flit drives [llength $members] input flops"
+  }
+  return [lsort -unique $members]
+}
+
+# The one-bit registers at the ports of port p (valid, ready and credit, both ways): each flop
+# whose D pin an input drives directly or through one gate that feeds flops alone, with that
+# gate, and each flop that drives an output directly or through buffers and inverters. In the
+# control fence they left 430 um of wire within the port budget.
+proc port_control_registers {port} {
+  global block
+  set members {}
+  foreach name [concat [flow_find_ports "req${port}_*"] [flow_find_ports "rsp${port}_*"]] {
+    if {[string match *_flit* $name]} continue
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend members $inst
+          continue
+        }
+        if {[$inst getFirstOutput] eq "NULL" || [regexp {^(DFF|SDF|ICG|TIE)} $master] ||
+            [[$inst getMaster] isBlock]} continue
+        set output [[$inst getFirstOutput] getNet]
+        if {$output eq "NULL"} continue
+        set flops {}
+        set only_flops 1
+        foreach load [$output getITerms] {
+          if {$load eq [$inst getFirstOutput]} continue
+          if {[string match DFF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+            lappend flops [$load getInst]
+          } else {
+            set only_flops 0
+          }
+        }
+        if {$only_flops && $flops ne {}} {
+          lappend members $inst {*}$flops
+        }
+      }
+    } else {
+      set driver [flow_net_driver $net]
+      for {set depth 0} {$depth < 4 && $driver ne ""} {incr depth} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master]} {
+          lappend members $inst
+          break
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
+        lappend members $inst
+        set driver [flow_net_driver [[$inst findITerm A] getNet]]
+      }
+    }
   }
   return [lsort -unique $members]
 }
@@ -352,12 +433,27 @@ for {set index 1} {$index < 4} {incr index} {
 }
 lappend column_edges $core_right
 
+# The response crossbar stays in the control fence with the rest of the switch, and only its
+# output registers go up to the port columns. Taken along with its registers, it drew the four
+# banks' response buses up to every port column, so that each port column carried 1,152 wires
+# across the top of the band and the trial route overflowed on a tenth of the die.
 set data_groups [dict create]
 for {set index 0} {$index < 4} {incr index} {
-  dict set data_groups port$index [concat [input_register $index] \
-    [register_group [list "u_response_switch.g_output\[$index\]."] 288]]
+  dict set data_groups port$index [input_register $index]
 }
 absorb_cones data_groups
+for {set index 0} {$index < 4} {incr index} {
+  dict lappend data_groups port$index {*}[register_group [list "u_response_switch.g_output\[$index\]."] 288]
+  set taken [dict create]
+  foreach inst [dict get $data_groups port$index] {
+    dict set taken [$inst getName] 1
+  }
+  foreach inst [port_control_registers $index] {
+    if {![dict exists $taken [$inst getName]]} {
+      dict lappend data_groups port$index $inst
+    }
+  }
+}
 
 set fenced [dict create]
 dict for {name members} $data_groups {
@@ -381,7 +477,7 @@ for {set index 0} {$index < 4} {incr index} {
   set right [lindex $column_edges $index+1]
   create_fence port$index [list [list $left $cut_y $right $core_top]] [dict get $data_groups port$index]
 }
-set control_utilization 0.45
+set control_utilization 0.40
 set control_area [logic_area $control_members]
 set control_width [expr {$control_area / ($control_utilization * ($cut_y - $bank_top))}]
 if {$control_width > $core_right - $core_left} {
@@ -459,8 +555,8 @@ source $::env(TILE_FLOW)/scan_swap.tcl
 # FLOORPLAN RECORD
 set record [open $reports/floorplan.txt w]
 puts $record "bank outline [format {%.3f x %.3f} $bank_width $bank_height] um"
-puts $record "die width 4 x [format %.3f $bank_width] + 3 x $channel + 2 x $edge_margin = [format %.3f $die_width] um"
-puts $record "die height [format %.3f $die_width] / $aspect = [format %.3f $die_height] um"
+puts $record "die height $south_band + [format %.3f $bank_height] + $north_band_min, rounded up = [format %.3f $die_height] um"
+puts $record "die width $aspect x [format %.3f $die_height] = [format %.3f $die_width] um, edge margins (W - 4 x [format %.3f $bank_width] - 3 x $channel) / 2 = [format %.3f $edge_margin] um"
 puts $record "aspect [format %.4f [expr {$die_width / $die_height}]]"
 puts $record "south band $south_band um, banks [format %.3f $south_band] to [format %.3f $bank_top] um, north band [format %.3f $north_band] um"
 puts $record "bank origins x [join [lmap x $bank_x {format %.3f $x}] { }] um"

@@ -3,7 +3,7 @@ load_design 3_2_place
 
 # GLOBAL ROUTE
 # A trial route of the placed tile for congestion and wire-based timing.
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(TILE_FLOW)/route_layers.tcl
 global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt
 
 # TIMING ON ROUTES

@@ -76,6 +76,12 @@ for {set port 0} {$port < 4} {incr port} {
     lappend lower $first
     lappend upper $second
   }
+  # The one-bit pins lead the list, so they stand at the end of the port that faces the middle
+  # of the tile, nearest the switches.
+  if {[lindex $bank_x $port] + $bank_width / 2 < $die_width / 2} {
+    set lower [lreverse $lower]
+    set upper [lreverse $upper]
+  }
   set bank_edge [expr {[lindex $bank_x $port] + $bank_width}]
   place_edge_pins north M5 [spread $lower $low $high] 2 $bank_edge
   place_edge_pins north M7 [spread $upper $low $high] 2 $bank_edge

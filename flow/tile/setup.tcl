@@ -15,8 +15,14 @@ foreach lef [flow_lef_files $platform $cell_flavors $macro_cells] {
 read_lef $::env(TILE_BANK_LEF)
 
 # LIBERTY, SLOW CORNER FIRST
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# Repair loads both corners. A report of one corner loads that corner alone, as sign-off does,
+# so that no arrival or view of the other corner enters it.
+set corner_tags {ss SS ff FF}
+if {[info exists ::env(TILE_CORNER)]} {
+  set corner_tags [list [string tolower $::env(TILE_CORNER)] [string toupper $::env(TILE_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach file [flow_liberty_files $platform $tag $cell_flavors $macro_cells] {
     read_liberty -corner $corner $file
   }
