@@ -82,6 +82,9 @@ ci-tile:
 	$(MAKE) place-tile
 	python3 scripts/check_placed_slack.py tile $(BUILD)/tile/pnr/reports/place_timing.txt signoff/pending
 	$(MAKE) $(TILE_PLACED).v
+	$(MAKE) check-tile-layout TILE_LAYOUT_STAGES="floorplan:$(BUILD)/tile/pnr/1_floorplan.def placed:$(TILE_PLACED).def" \
+	  TILE_ROUTED_NETLIST=$(TILE_PLACED).v
+	$(MAKE) reset-check-tile
 	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=$(TILE_PLACED).v
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_PLACED).def --out $(BUILD)/signoff/tile.early
 
