@@ -13,9 +13,11 @@ bank   place   pipelined report     +52.5        0              -21.4      0    
 bank   place   CI netlist           +42.1        0              +8.1       0         n/a    n/a        bank_place.rst
 bank   route   final                +23.4        0              +4.3       0         0      11,121     bank_place.rst
 bank   signoff first whole run      +29.0        0              +3.8       0         0      11,121     bank_signoff_1.rst
+bank   signoff third whole run      +37.0        0              +3.0       406       0      10,974     bank_signoff_3.rst
 tile   place   flat netlist         -1,081.7     -2,220,000     n/a        80,153    n/a    n/a        tile_place.rst
 tile   place   central fence (a3)   -157.2       -137,805       -11.1      304,529   n/a    20,878     tile_place.rst
 tile   place   SRAMs packed (a4)    -155.2       -69,200        -11.2      276,621   n/a    n/a        tile_place.rst
+tile   place   pipelined RTL        +12.1        0              -11.2      n/a       n/a    n/a        tile_place.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the

@@ -8,10 +8,10 @@ bank,core_area_um2,20863.6
 bank,die_area_um2,25138.5
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.002976
+bank,hold_slack_ns,0.00304
 bank,period_ns,0.833
-bank,power_mw,180.507
-bank,setup_slack_ns,0.038759
+bank,power_mw,180.609
+bank,setup_slack_ns,0.037002
 bank,synth_cells,49224
 bank,timed_endpoints,62722
-bank,wire_length_um,563738
+bank,wire_length_um,565030
