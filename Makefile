@@ -22,9 +22,10 @@ all: place-bank place-tile
 SIGNOFF_JOBS ?= 4
 
 # The checks of the sign-off command that CI runs on each routed level: legal placement and
-# macros, a connected grid, routing rules and opens, constraints that cover every endpoint and
-# exceptions that match, and slack at every corner. Pending rows still apply.
-LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
+# macros, a connected grid, routing rules and opens, and slack at every corner. Constraints,
+# unconstrained endpoints and unmatched exceptions are judged by the early run. Pending rows
+# still apply.
+LAYOUT_CHECKS := placement,macros,grid,routing,slack
 BANK_PLACED := $(BUILD)/bank/pnr/4_place
 TILE_PLACED := $(BUILD)/tile/pnr/3_2_place
 
