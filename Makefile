@@ -89,5 +89,18 @@ ci-tile:
 	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=$(TILE_PLACED).v
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_PLACED).def --out $(BUILD)/signoff/tile.early
 
+# SIGN-OFF
+# Every level from its RTL to GDS, each level's whole sign-off run, bank first, then the
+# project's checks and the flat timing of the tile with its banks.
+signoff:
+	$(MAKE) synth-bank
+	$(MAKE) layout-bank
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) synth-tile
+	$(MAKE) layout-tile
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
+	$(MAKE) flat-timing
+
 clean:
 	rm -rf $(BUILD)/*
