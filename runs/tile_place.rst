@@ -52,3 +52,28 @@ refill address and the completion report ahead of the allocator. The tile stays 
 pending list.
 
 Not run: the tile's clock tree, routing and sign-off. Picture: pictures/tile_placed.png.
+
+Placement with the pipelined top RTL
+------------------------------------
+
+The top RTL of ``0e93812`` starts each grant, the head register loads, the SRAM read address and
+the response match from registers (AMU tile design review, row 22), and the floorplan of
+``6610125`` takes a north band of 165 um at 1.6:1 (die 647.952 x 404.970 um, edge margins of
+44.1 um). Synthesis gives 73,639 cells and 23,998 flops. After placement:
+
+=======================  ================  ================
+figure                   SRAMs packed (a4)  pipelined RTL
+=======================  ================  ================
+setup WNS / TNS at SS    -155.2 / -69,243  +12.1 / 0 ps
+failing endpoints        2,428             0
+hold WNS at SS, ideal    -11.2             -11.2 ps
+north band cells         26.8%             17.5%
+control fence            56.5%             50.2%
+SLVT share of cells      22.2%             26.6%
+=======================  ================  ================
+
+The worst paths left run from a bank's ``rsp_valid`` pin into the response crossbar register
+(+12.1 ps, 19 levels) and through the ingress list update (+13.1 ps, 14 levels), and the
+reset input reaches the response switch's port registers with +84.5 ps. The hold misses are
+those of ideal clocks and are repaired after the tree. The trial global route of this
+placement was not run again before the clock tree.
