@@ -196,6 +196,10 @@ if {[info exists target_fence_utilization]} {
     set bands [list south [$core yMin] $row_low partitions $row_low $row_high north $row_high [$core yMax]]
     set band_area [dict create south 0.0 partitions 0.0 north 0.0]
     set band_cells [dict create south 0 partitions 0 north 0]
+    set row_repeaters 0
+    if {![info exists target_channel_repeaters]} {
+      set target_channel_repeaters {}
+    }
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {![logic_cell $master]} {
@@ -206,10 +210,22 @@ if {[info exists target_fence_utilization]} {
       foreach {band low high} $bands {
         if {$y >= $low && $y < $high} {
           dict set band_area $band [expr {[dict get $band_area $band] + [inst_area $inst]}]
-          dict incr band_cells $band
+          # Repeaters may stand in the channel rows that the floorplan keeps for them.
+          set repeater 0
+          foreach pattern $target_channel_repeaters {
+            if {[string match $pattern [$master getName]]} {
+              set repeater 1
+            }
+          }
+          if {$band eq "partitions" && $repeater} {
+            incr row_repeaters
+          } else {
+            dict incr band_cells $band
+          }
         }
       }
     }
+    puts "INFO repeaters in the partition row: $row_repeaters"
     set over {}
     foreach {band low high} $bands {
       set x0 [$core xMin]
@@ -236,7 +252,7 @@ if {[info exists target_fence_utilization]} {
     verdict [expr {[llength $over] == 0}] utilization_bands \
       "south and north at most $target_max_utilization_pct %, over: [listed $over]"
     verdict [expr {[llength $partitions] > 0 && [dict get $band_cells partitions] == 0}] partition_row_cells \
-      "[dict get $band_cells partitions] cells in the row of [llength $partitions] partitions, whose channels carry wires only"
+      "[dict get $band_cells partitions] cells other than repeaters in the row of [llength $partitions] partitions"
   }
 } else {
   set cell_area 0.0

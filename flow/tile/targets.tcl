@@ -1,7 +1,9 @@
 # UTILIZATION
 # The control fence and the pass stage columns are sized for these figures on the floorplan.
 # Every fence and band is held under the ceiling at every stage.
-set target_fence_utilization {control 45.0 pass_column_west 50.0 pass_column_east 50.0}
+set target_fence_utilization {control 40.0 pass_column_west 50.0 pass_column_east 50.0}
+# Buffers and inverters may stand in the rows of the middle bank channel, which carry the clock trunk.
+set target_channel_repeaters {BUF* INV*}
 set target_utilization_tolerance_pct 2.0
 set target_max_utilization_pct 70.0
 
