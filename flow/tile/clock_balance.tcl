@@ -128,7 +128,8 @@ proc clock_detach_banks {} {
 }
 
 # Places count buffers of a chain evenly along the way from (x0, y0) to (x1, y1), first up to the
-# middle of the south band, then across and up to the pin, and wires it from net to the pin.
+# middle of the south band, then across and up to the pin, and wires it from net to the pin. The
+# first buffer stands at the port, so that the port's own net stays short.
 proc clock_bank_chain {name net iterm count buffer_cell x0 y0 x1 y1 lane} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -138,7 +139,7 @@ proc clock_bank_chain {name net iterm count buffer_cell x0 y0 x1 y1 lane} {
   set nets {}
   set input $net
   for {set i 0} {$i < $count} {incr i} {
-    set along [expr {$length * ($i + 1) / double($count)}]
+    set along [expr {$count == 1 ? $length : $length * $i / double($count - 1)}]
     if {$along <= [lindex $legs 0]} {
       set x $x0
       set y [expr {$y0 + ($lane > $y0 ? 1 : -1) * $along}]

@@ -161,7 +161,7 @@ proc clock_balance_branches {port tolerance stage passes buffer_cell} {
 }
 
 # A clock gate whose registers stand in several fences gets a copy for each fence but the one
-# that holds most of them, beside its registers there. The one-bit port registers of the
+# that holds most of them, and the copy drives the registers in that fence. The one-bit port registers of the
 # response switch share one gate across the four port columns, and its tree reached them
 # 110 ps apart. Runs before the tree is built.
 proc clock_split_gates {} {
@@ -209,10 +209,12 @@ proc clock_split_gates {} {
         $iterm disconnect
         $iterm connect $clock
       }
+      # The copy stays in the gate's own fence, where its enable logic is, at the point
+      # nearest its registers.
       $clone setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
       $clone setPlacementStatus PLACED
-      if {$name ne ""} {
-        [$block findGroup $name] addInst $clone
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $clone
       }
       incr copy
     }

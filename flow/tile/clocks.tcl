@@ -24,7 +24,7 @@ switch -glob $stage {
 }
 
 # PORT REGISTERS
-# Registers and SRAMs one level from the tile's ports, each clock on its own. The clock ports
+# Registers one level from the tile's ports, each clock on its own. The clock ports
 # and the test controls, which are held in function, start no data path.
 set inputs {}
 foreach port [all_inputs] {
@@ -46,18 +46,19 @@ proc clock_of {pin} {
 set groups [dict create]
 foreach pin $port_pins {
   set cell [get_property [get_property $pin instance] ref_name]
-  if {$cell eq "amu_bank"} continue
-  set kind [expr {[string match fakeregfile_* $cell] ? "srams" : "registers"}]
-  dict lappend groups "port_${kind}_[clock_of $pin]" $pin
+  if {$cell eq "amu_bank" || [string match fakeregfile_* $cell]} continue
+  dict lappend groups "port_registers_[clock_of $pin]" $pin
 }
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_property $pin instance] ref_name]
-  if {$cell eq "amu_bank" || [string match fakeregfile_* $cell]} continue
-  dict lappend groups "all_registers_[clock_of $pin]" $pin
+  if {$cell eq "amu_bank"} continue
+  set kind [expr {[string match fakeregfile_* $cell] ? "srams" : "registers"}]
+  dict lappend groups "all_${kind}_[clock_of $pin]" $pin
 }
 
+# The SRAMs take no port directly, so they are listed whole.
 set lines [list "group\tcorner\tpins\tmean_ps\tmin_ps\tmax_ps\tspread_ps\tfrom_mean_ps"]
-foreach group {port_registers_clk port_srams_clk port_registers_pclk all_registers_clk all_registers_pclk} {
+foreach group {port_registers_clk port_registers_pclk all_registers_clk all_srams_clk all_registers_pclk} {
   if {![dict exists $groups $group]} {
     error "no clock pins in group $group"
   }
