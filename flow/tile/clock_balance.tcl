@@ -244,3 +244,88 @@ proc clock_hang_banks {iterms port buffer_cell tolerance} {
     puts [format "bank %s chain of %d buffers, lead %.1f ps" $bank $count $lead]
   }
 }
+
+# tolerance and stage: ps; passes: rounds. After the global route the top registers' clock
+# comes later than the estimate on the placement foretold, while the banks' chains run along the
+# south band and change little, so each bank whose registers lead the top registers that talk to
+# it by more than tolerance gets more buffers in front of its clock pin, beside the chain's last
+# buffer. The first round takes stage as the delay of one buffer; each later round takes the
+# delay that the bank's chain gave, removes it and puts in one of the length that this asks for.
+# The design is globally routed, and each round's new nets are routed incrementally. Returns
+# one line a round and bank.
+proc clock_bank_lead {bank tables} {
+  set pin [get_pins $bank/clk]
+  set internal [expr {([table_value [dict get $tables min_clock_tree_path] [get_property $pin slew_max_rise]] +
+    [table_value [dict get $tables max_clock_tree_path] [get_property $pin slew_max_rise]]) / 2.0}]
+  set sum 0.0
+  set top_pins [bank_neighbour_clock_pins $bank]
+  foreach top_pin $top_pins {
+    set sum [expr {$sum + [get_property $top_pin arrival_max_rise]}]
+  }
+  return [expr {[get_property $pin arrival_max_rise] + $internal - $sum / [llength $top_pins]}]
+}
+
+proc clock_extend_bank_chains {buffer_cell tolerance stage passes} {
+  set block [ord::get_db_block]
+  set tables [liberty_clock_tree_tables $::env(TILE_BANK_LIB_SS)]
+  set lines {}
+  set first [dict create]
+  set counts [dict create]
+  foreach inst [flow_find_insts amu_bank] {
+    dict set first [$inst getName] [clock_bank_lead [$inst getName] $tables]
+    dict set counts [$inst getName] 0
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    global_route -start_incremental
+    set changed 0
+    foreach inst [flow_find_insts amu_bank] {
+      set bank [$inst getName]
+      set lead [clock_bank_lead $bank $tables]
+      set lead0 [dict get $first $bank]
+      set count [dict get $counts $bank]
+      set want $count
+      if {$count == 0 && $lead < -$tolerance} {
+        set want [expr {int(round(-$lead / $stage))}]
+      } elseif {$count > 0 && abs($lead) > $tolerance && $lead != $lead0} {
+        set delay [expr {($lead - $lead0) / $count}]
+        set want [expr {$delay > 0 ? max(0, int(round(-$lead0 / $delay))) : $count}]
+      }
+      lappend lines [format "round %d %s lead %.1f ps with %d buffers, %d wanted" $pass $bank $lead $count $want]
+      if {$want == $count} continue
+      set iterm [$inst findITerm clk]
+      # The chain of the last round goes: its buffers are taken out and their nets joined.
+      for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+        set buffer [$block findInst "bank_clock_gr_${bank}_$i"]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] eq $buffer} continue
+          $load disconnect
+          $load connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+      set driver [flow_net_driver [$iterm getNet]]
+      lassign [[$driver getInst] getLocation] x y
+      clock_chain_before "bank_clock_gr_$bank" $iterm $want $buffer_cell
+      for {set i 0} {$i < $want} {incr i} {
+        [$block findInst "bank_clock_gr_${bank}_$i"] setLocation $x $y
+      }
+      dict set counts $bank $want
+      incr changed
+    }
+    if {$changed > 0} {
+      join_fences
+      detailed_placement
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$changed == 0} break
+  }
+  foreach inst [flow_find_insts amu_bank] {
+    lappend lines [format "final %s lead %.1f ps with %d buffers" [$inst getName] \
+      [clock_bank_lead [$inst getName] $tables] [dict get $counts [$inst getName]]]
+  }
+  return $lines
+}

@@ -82,14 +82,20 @@ proc clock_chain_before {name pin count buffer_cell} {
 }
 
 # port: clock port; tolerance and stage: ps; passes: rounds. Runs at the slow corner with the
-# clock propagated and the parasitics estimated, and returns one line a round.
-proc clock_balance_branches {port tolerance stage passes buffer_cell} {
+# clock propagated and the parasitics estimated, and returns one line a round. With wires
+# global_routing, the design is globally routed: each round's new nets are routed
+# incrementally and the parasitics are estimated on the routes; else on the placement.
+proc clock_balance_branches {port tolerance stage passes buffer_cell {wires placement}} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
   set lines {}
   set index 0
+  set prefix [dict get {placement clock_balance global_routing clock_balance_gr} $wires]
   set raised_gates [dict create]
   for {set pass 0} {$pass < $passes} {incr pass} {
+    if {$wires eq "global_routing"} {
+      global_route -start_incremental
+    }
     set times {}
     set nets [list $root]
     while {$nets ne {}} {
@@ -126,7 +132,7 @@ proc clock_balance_branches {port tolerance stage passes buffer_cell} {
       if {$pin ne {} && $high < -$tolerance} {
         set buffers [expr {int(-$mean / $stage)}]
         if {$buffers > 0} {
-          clock_chain_before "clock_balance_$index" $pin $buffers $buffer_cell
+          clock_chain_before "${prefix}_$index" $pin $buffers $buffer_cell
           incr index
           incr delayed
           continue
@@ -152,10 +158,15 @@ proc clock_balance_branches {port tolerance stage passes buffer_cell} {
     }
     lappend lines [format "round %d target %.1f ps, registers %.1f to %.1f ps, %d branches delayed, %d gates raised" \
       $pass $target [lindex $times 0] [lindex $times end] $delayed $raised]
+    if {$delayed != 0 || $raised != 0} {
+      join_fences
+      detailed_placement
+    }
+    if {$wires eq "global_routing"} {
+      global_route -end_incremental
+    }
+    estimate_parasitics -$wires
     if {$delayed == 0 && $raised == 0} break
-    join_fences
-    detailed_placement
-    estimate_parasitics -placement
   }
   return $lines
 }

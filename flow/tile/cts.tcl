@@ -29,7 +29,7 @@ set bank_pins [clock_detach_banks]
 # clk enters at the middle of the south edge and pclk beside it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -distance_between_buffers 60
 join_fences
 detailed_placement
 
