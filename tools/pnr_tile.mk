@@ -37,7 +37,8 @@ TILE_INPUTS_4_cts := $(TILE_COMMON) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/fences.tcl
   $(TILE_FLOW)/clock_srams.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/scan_trace.tcl \
   $(TILE_FLOW)/scan_reorder.tcl flow/scripts/clock_macros.tcl $(TILE_PNR)/3_2_place.sha
 TILE_INPUTS_5_groute := $(TILE_COMMON) $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/route_layers.tcl \
-  $(TILE_FLOW)/fences.tcl $(TILE_PNR)/4_cts.sha
+  $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl \
+  flow/scripts/clock_macros.tcl $(TILE_PNR)/4_cts.sha
 TILE_INPUTS_6_route := $(TILE_COMMON) $(TILE_FLOW)/route.tcl $(TILE_PNR)/5_groute.sha
 TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_route.sha
 
