@@ -40,9 +40,10 @@ TILE_INPUTS_5_groute := $(TILE_COMMON) $(TILE_FLOW)/global_route.tcl $(TILE_FLOW
   $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl \
   flow/scripts/clock_macros.tcl $(TILE_PNR)/4_cts.sha
 TILE_INPUTS_6_route := $(TILE_COMMON) $(TILE_FLOW)/route.tcl $(TILE_PNR)/5_groute.sha
-TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_route.sha
+TILE_INPUTS_6_1_route := $(TILE_COMMON) $(TILE_FLOW)/route_again.tcl $(TILE_PNR)/6_route.sha
+TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_1_route.sha
 
-TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route final
+TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route 6_1_route final
 TILE_SCRIPT_1_floorplan := floorplan.tcl
 TILE_SCRIPT_2_pdn := pdn.tcl
 TILE_SCRIPT_3_1_scan := scan_stitch.tcl
@@ -51,11 +52,14 @@ TILE_SCRIPT_3_3_groute := groute.tcl
 TILE_SCRIPT_4_cts := cts.tcl
 TILE_SCRIPT_5_groute := global_route.tcl
 TILE_SCRIPT_6_route := route.tcl
+TILE_SCRIPT_6_1_route := route_again.tcl
 TILE_SCRIPT_final := finish.tcl
 
 # The detailed route runs on more threads and for longer than the other stages.
 TILE_STAGE_THREADS_6_route := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_route := $(TILE_ROUTE_TIMEOUT)
+TILE_STAGE_THREADS_6_1_route := $(TILE_ROUTE_THREADS)
+TILE_STAGE_TIMEOUT_6_1_route := $(TILE_ROUTE_TIMEOUT)
 
 .PHONY: floorplan-tile pdn-tile scan-tile place-tile groute-tile cts-tile global-route-tile route-tile \
   finish-tile gds-tile clocks-tile image-tile layout-tile clean-tile tile-hash-force
@@ -67,7 +71,7 @@ place-tile: $(TILE_PNR)/3_2_place.odb
 groute-tile: $(TILE_PNR)/3_3_groute.odb
 cts-tile: $(TILE_PNR)/4_cts.odb
 global-route-tile: $(TILE_PNR)/5_groute.odb
-route-tile: $(TILE_PNR)/6_route.odb
+route-tile: $(TILE_PNR)/6_1_route.odb
 finish-tile: $(TILE_PNR)/final.odb
 gds-tile: $(TILE_PNR)/final.gds
 image-tile: $(TILE_PNR)/tile_placed.png $(TILE_PNR)/tile_routed.png
@@ -83,7 +87,8 @@ $(TILE_PNR)/3_3_groute.sha: $(TILE_PNR)/3_2_place.odb
 $(TILE_PNR)/4_cts.sha: $(TILE_PNR)/3_2_place.odb
 $(TILE_PNR)/5_groute.sha: $(TILE_PNR)/4_cts.odb
 $(TILE_PNR)/6_route.sha: $(TILE_PNR)/5_groute.odb
-$(TILE_PNR)/final.sha: $(TILE_PNR)/6_route.odb
+$(TILE_PNR)/6_1_route.sha: $(TILE_PNR)/6_route.odb
+$(TILE_PNR)/final.sha: $(TILE_PNR)/6_1_route.odb
 
 $(TILE_PNR)/%.sha: tile-hash-force
 	@mkdir -p $(TILE_PNR)/logs $(TILE_PNR)/reports
