@@ -42,7 +42,7 @@ Decisions
 Runs on the placed tile
 -----------------------
 
-The routed tile does not exist yet. We timed the placed tile (``3_2_place``, no clock tree),
+Before the tile was routed, we timed the placed tile (``3_2_place``, no clock tree),
 written to Verilog from its DEF by ``flow/scripts/write_netlist.tcl``, with top parasitics
 estimated from the placement by ``estimate_parasitics -placement -spef_file``, and the bank's
 routed netlist and SPEF from the same finish run as the views that the placement used. Every
@@ -149,12 +149,48 @@ WNS -11.2 ps in both. Both read 9.2 fF of wire on a net across a bank port (4.3 
 to reach its slack figures, where the make target's timer takes 15 to 25 s for a flat session and 5
 to 7 s for a views session. All eight sessions took 1 minute 51 seconds one after another.
 
+Run on the routed tile
+----------------------
+
+``make flat-timing`` on the first routed tile (``runs/tile_route.rst``, flow of ``f83234c``),
+with the tile's extracted SPEF, the bank's routed netlist and SPEF, propagated clocks and no
+development switch. The eight sessions took 19 to 57 s each. No loaded net was left without
+parasitics.
+
+=========  ====================  ===========  ====================  ===========
+session    setup WNS / TNS (ps)  views WNS    hold WNS / TNS (ps)   views WNS
+=========  ====================  ===========  ====================  ===========
+SS func    -360.1 / -522,799     -364.6       -128.1 / -41,877      -131.8
+SS shift   +4,850.0 / 0          +5,023.0     -128.1 / -41,862      -155.1
+FF func    +68.2 / 0             +51.7        -56.3 / -40,648       -56.3
+FF shift   +5,311.7 / 0          +5,332.7     -144.7 / -42,115      -129.3
+=========  ====================  ===========  ====================  ===========
+
+Every session fails, and the checker ends with ``flat timing: 0 passed, 4 failed``. The worst
+setup path runs out of ``u_bank1`` (``u_assembly.output_results[58]`` to the response switch's
+``g_output[3].flit[90]``); the worst hold path runs into ``u_bank2`` (the request switch's
+``g_bank[2].flit[141]`` to ``u_input.elements[97]``). The worst paths across each bank's ports,
+flat less views:
+
+- SS ``func``: out of the banks, setup agrees within 4.5 ps in all four, but hold reads 55 to
+  89 ps less flat; into the banks, setup reads up to 89 ps less flat (``u_bank2``), and hold
+  3.7 to 73.5 ps more.
+- FF ``func``: within 14 ps on setup both ways; hold into a bank up to 12.5 ps less flat, out of
+  it between 2.4 ps less and 47.3 ps more.
+
+So with the tree built the two models still differ at SS by up to about 90 ps on some
+crossings, in both directions, while at FF they agree within the 4 to 6 ps of hold that the kit
+notes report plus about 7 ps. Which register inside the bank each model finds worst has not
+been compared path by path. In ``shift`` the paths into a bank are 307 ps (FF) and 663 ps (SS)
+worse flat, because the flat bank times the reset bypass of its synchronizers, which the
+functional view does not hold; their slack is still over 4.8 ns.
+
 Not run
 -------
 
-- The routed tile, so ``make flat-timing`` fails today at its first session, and no comparison
-  with propagated clocks has been made.
-- Hold inside a bank, flat against the bank alone, waits for the tile's tree as well.
+- The crossings where flat and views differ by more than 15 ps have not been read path by
+  path, so the cause of the SS differences is not known.
+- Hold inside a bank, flat against the bank alone, has not been compared.
 - With the tile's SPEF missing, the make target's timer reports the partly annotated nets of
   the last bank read only (665 where ``sta`` counts 2,657). With the tile's SPEF read, both
   report none. Without it the run is refused anyway outside development.

@@ -18,7 +18,12 @@ tile   place   flat netlist         -1,081.7     -2,220,000     n/a        80,15
 tile   place   central fence (a3)   -157.2       -137,805       -11.1      304,529   n/a    20,878     tile_place.rst
 tile   place   SRAMs packed (a4)    -155.2       -69,200        -11.2      276,621   n/a    n/a        tile_place.rst
 tile   place   pipelined RTL        +12.1        0              -11.2      n/a       n/a    n/a        tile_place.rst
+tile   cts     60 um trunk bound    -200.1       -106,870       +0.9       n/a       n/a    n/a        tile_route.rst
+tile   groute  balanced on routes   -277.9       -427,118       -115.5     13,815    n/a    27,087     tile_route.rst
+tile   route   two calls            n/a          n/a            n/a        n/a       0      n/a        tile_route.rst
+tile   final   extracted            -364.6       -486,803       -64.5      n/a       0      27,087     tile_route.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
-run did not produce. The tile's overflow of the first run counts congested gcells.
+run did not produce. The tile's overflow of the first run counts congested gcells; that of the later runs counts
+tracks over the adjusted capacity.

@@ -1,5 +1,8 @@
 include = "signoff/tile.limits.toml"
 design = "design.json"
+# The tile is read flat with its four banks, about five times the bank; every tool gets three
+# times its time.
+patience = 3
 
 [files]
 synth = "build/tile/synth/amu_tile.v"

@@ -1,0 +1,105 @@
+Tile clock tree, routing and GDS
+================================
+
+The first routed tile, built by ``make layout-tile`` from the placement of ``runs/tile_place.rst``
+(RTL of ``0e93812``) with the flow of commit ``f83234c``. All figures below are from that run:
+slack at SS with the SDC's derates and uncertainty, hold at SS and FF, the stage's own report
+files under ``build/tile/pnr/reports/``.
+
+Clock tree (``4_cts``)
+----------------------
+
+The first tree, without a bound on the distance between buffers, had latencies of 514 to 827 ps
+and a skew of 313 ps as the tree builder built it. Its trunks to the north band ran up to 250 um
+between buffers. On the global routes these wires came out 20 to 70 ps slower each than the
+estimate on the placement, so the registers that stood within 120 ps of each other at SS spread
+over 280 ps and hold at FF missed by 191.8 ps on 9,075 ends. Repair on those global routes then
+buffered 670,000 nets (``repair_design``), asked for more than the rows hold and stopped at the
+buffer limit of hold repair.
+
+With a buffer at least every 60 um of trunk the tree builder gave latencies of 773 to 1,011 ps
+and a skew of 238 ps, and after the flow's own balance and the repair of the tree stage:
+
+==========  ===========  ===========  ============  ===========
+corner      setup WNS    setup TNS    hold WNS      hold TNS
+==========  ===========  ===========  ============  ===========
+SS          -200.1       -106,870     +2.0          0
+FF          +60.5        0            +0.9          0
+==========  ===========  ===========  ============  ===========
+
+The worst ends are the enables of clock gates that take a port's input in the same cycle
+(``rsp0_ready`` to ``u_response_switch.u_gate_sample``, ``req0_valid`` to
+``u_ingress0.u_gate_control``): the gate is clocked about 300 ps ahead of its registers, so its
+enable has 70 ps after the port's 375 ps budget. An option of the tree builder that copies clock
+gates towards their registers changed nothing in a trial.
+
+Global route and repair (``5_groute``)
+--------------------------------------
+
+=========================  ===========  ===========  ===========  ===========  ========
+point                      setup WNS    setup TNS    hold SS      hold FF      ends
+=========================  ===========  ===========  ===========  ===========  ========
+global route, as built     -288.5       -260,527     -52.2        -99.1        3,717 h
+branches and banks         -331.0       -624,566     -119.7       -145.4       4,751 h
+balanced again
+after repair               -277.9       -427,118     -50.8        -115.5       2,980 h
+=========================  ===========  ===========  ===========  ===========  ========
+
+Balancing on the routes brought the registers from 887-1,167 ps to 983-1,190 ps at SS, and the
+banks from 117 to 150 ps ahead of the top registers that talk to them to between 32 ps ahead and
+8 ps behind (``global_route_balance.txt``). A first version of the bank extension put its
+buffers at the bank's clock pin and took 20 ps a buffer; the buffers were legalized away from the
+pin, the banks overshot to 46 to 129 ps late, and setup fell to -432.8 ps. The extension now
+stands beside the chain's last buffer and takes the delay that its first round gave.
+
+The global route ended with 13,815 tracks over the adjusted capacity on 12,467 gcell edges,
+none short of free tracks; 9% of the die asked for more than detailed routing was expected to
+fill, worst at (438.9, 363.7) um, the SRAM row of port 2. Hold repair met the packed rows there
+(1,120 fixes wanted cells where none were free).
+
+Detailed route (``6_route``, ``6_1_route``)
+-------------------------------------------
+
+The first call, twelve iterations on eight threads, took 19 minutes and left 171 violations:
+55 end-of-line keep-outs, 50 shorts, 22 end-of-line spacings, 17 dead ends and a few cut and
+corner spacings, 117 of them in the 50 um square at (400, 350) um, the SRAM row and pins of
+port 2. The second call went on from those wires and ended with none after 14 minutes. An
+earlier trial route of the tree without the 60 um bound and without the balance on the routes
+stayed near 1,000 violations from its seventh iteration to its fourteenth and was stopped.
+
+Finish and GDS
+--------------
+
+``final`` (extracted with the kit's rules, both corners reading the same parasitics):
+
+==========  ===========  ===========  ============  ===========
+corner      setup WNS    setup TNS    hold WNS      hold TNS
+==========  ===========  ===========  ============  ===========
+SS          -364.6       -486,803     -167.7        -61,740
+FF          +78.1        0            -64.5         -58,806
+==========  ===========  ===========  ============  ===========
+
+4,831 setup and 3,637 hold ends miss. Design area 133,259 um2 at 51% of the core, of which
+106,172 um2 are the 24 SRAMs and the four banks; standard cells about 27,090 um2. The GDS is
+755 MB, with the bank's own GDS as the cell ``amu_bank``.
+
+The worst setup paths run from the banks' response outputs (``u_bank1/rsp_flit[90]``,
+``u_bank2/rsp_valid``) to the response switch's output registers, 16 to 25 levels. The worst
+hold ends are the scan inputs of the banks (``scan_in[91]`` and ``scan_in[80]`` to ``u_bank2``).
+Both follow from the clock: on the extracted routes the banks' registers come 82 to 117 ps after
+the top registers that talk to them (``make clocks-tile``, ``clocks_final_ss.txt``), where the
+estimate on the global routes had them 8 to 32 ps ahead. The top registers spread over 200 ps
+at SS (792 to 992 ps), the port registers over 162 ps, the SRAMs over 250 ps.
+
+Project checks on the routed tile
+---------------------------------
+
+``make check-tile-layout``: the floorplan and placed stages pass. On the routed stage 23 of 24
+items pass; ``utilization_fences`` fails with ``pass_column_west`` at 70.2% against 70.0%, and the
+SLVT check fails with 38.8% of 191,111 cells by count (30.9% by area) against 35%. Scan: 32
+chains of at most 776 flops, on their partitions and ports.
+
+``make flat-timing`` on the routed tile and banks (``runs/flat_timing.rst``): every session
+fails. SS ``func``: setup -360.1 ps on 5,772 ends, hold -128.1 ps on 1,118; FF ``func``: hold
+-56.3 ps on 2,390; FF ``shift``: hold -144.7 ps. The bank views agree with the flat banks
+within 15 ps on the ``func`` setup paths across the bank ports.
