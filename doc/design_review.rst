@@ -210,3 +210,33 @@ placements and sign-off runs. Testbench runs are those of the top-level testbenc
      - moderate
      - M5 straps at 1.35 um and M6 straps at 2.7 um. The drop is 0.40%.
      - ``ir`` of the bank's whole sign-off run
+   * - 24
+     - In the tile's synthesized netlist the ``test_mode`` bypass of the core reset
+       synchronizer is mapped to one OA222 whose third term, ``rst_n`` or the synchronizer's
+       output, is redundant. With ``test_mode`` held at 0 the output no longer depends on
+       ``rst_n``, but case analysis cannot block it, so the raw reset reaches every core
+       register in the functional mode as timing and the sign-off's crossing check see it.
+       The bank's netlist maps the same module to an AO22 and is clean.
+     - serious
+     - None yet. Synthesis is to map the bypass of each ``amu_reset_sync`` to a multiplexer
+       with no redundant term; the RTL needs no change.
+     - ``crossings`` of the tile's sign-off (``reset/rst_n``)
+   * - 25
+     - Clock gates whose enable comes from a port in the same cycle (``rsp<q>_ready`` to
+       ``u_response_switch.u_gate_sample``, ``req<p>_valid`` to ``u_ingress<p>.u_gate_control``)
+       are clocked about 300 ps ahead of their registers in the tile's tree, so the enable has
+       about 70 ps after the port's 375 ps budget.
+     - serious
+     - None yet. Either a register between the port and the enable, or gates copied down to
+       their leaf clusters.
+     - tile clock tree stage (``cts_timing.txt``), ``slack`` of the tile's sign-off
+   * - 26
+     - The tile's clock tree reaches its registers after 0.8 to 1.0 ns at SS, and the trunks to
+       the north band are long enough that the global routes and the extraction time them 20 to
+       70 ps a wire apart from the estimates. The banks, balanced on the global routes to within
+       32 ps of the top registers that talk to them, come 82 to 117 ps late on the extracted
+       layout, and the paths out of the banks miss setup by up to 365 ps.
+     - serious
+     - In part: buffers at least every 60 um of trunk, and a second balance on the global
+       routes. The balance on the extracted layout, by ECO, is still to come.
+     - ``make clocks-tile``, ``slack`` of the tile's sign-off, ``make flat-timing``

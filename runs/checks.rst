@@ -69,7 +69,8 @@ Results on the current databases
 --------------------------------
 
 The databases were being rebuilt while the checks ran, so each figure belongs to the file of
-that moment. No tile routed database exists yet.
+that moment. The tile's routed rows come from the first routed tile (``runs/tile_route.rst``,
+flow of ``f83234c``).
 
 ================================  ===========================================  ===============
 check                             figure                                       result
@@ -87,7 +88,13 @@ tile placed DEF                   fences up to 55.9% (control), north band     p
                                   22.1%, south band 9.1%, no cell in the bank
                                   row, 32 chains up to 774 flops, chain 31 of
                                   44 ``pclk`` flops
-tile routed DEF and netlist       not built                                    fail
+tile routed DEF                   23 of 24 items: ``pass_column_west`` at      fail
+                                  70.2% against 70%; wires on M1 to M7 only,
+                                  32 chains up to 776 flops on their ports
+tile routed netlist, SLVT         74,156 of 191,111 cells, 38.8% (30.9% of     fail
+                                  area), against 35%
+tile scan shift (routed tile      112 chains, 82,882 flops, longest 776,       pass
+and bank)                         about 16 minutes
 tile placed netlist, SLVT         38,230 of 149,242 cells, 25.6%               pass, shown
                                                                                only
 tile scan shift (placed tile,     112 chains, 82,816 flops, top chains 768     pass
@@ -175,10 +182,10 @@ latency run's log and in ``report.json``::
 Open
 ----
 
-- The tile has no routed database, so ``check-tile-layout`` fails on its routed stage and on the
-  SLVT share of the routed netlist, and ``scan-sim-tile`` has run only on the placed tile's
-  netlist (written from ``3_2_place.def`` into ``build/checks/tile/``). Both must be run again
-  on ``build/tile/pnr/final.*``.
+- The routed tile misses two targets: its SLVT share is 38.8% of cells (25.6% at placement; the
+  repairs after the clock tree added or swapped about 36,000 SLVT cells, which were not sorted
+  by kind), and the
+  west pass column is 70.2% full. Both stand in ``signoff/pending``.
 - The tile's scan shift takes 16 minutes against 10 seconds for the bank alone. Early in the
   run the simulator reported an internal fault and went on at a slower level of its own. The
   chains were read from that run as usual, but the cause is not known.
