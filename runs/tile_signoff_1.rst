@@ -77,19 +77,19 @@ Layout and timing checks
 macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,levels,goals``,
 configuration of ``4e061b5``, started after the whole run was stopped:
 
-It ran for more than 2 hours 45 minutes, and two of its checks had ended when this record was
-written::
+It ran for more than 2 hours 45 minutes, and was stopped after 3 hours 20 minutes with three checks ended::
 
     PASS  grid         7 of 7 items passed, 4691 s
     PASS  lvs          7 of 7 items passed, 8552 s
             note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
             note: traced to their pins, and not checked inside: amu_bank
+    PASS  macros       11 of 11 items passed, 11059 s
 
 Its ``routing`` check had, in the first of its regions, found 8 markers that the router's own
 count of 0 did not show: minimum width on M5 and M3 and end-of-line spacing on M5, at the west
 edge of the south band (``pass_west_out[202]`` among them), and was checking further regions.
 Its timing sessions (``slack``, ``clocks``, ``electrical``, ``corners``) ran one at a time, each
-for more than ten minutes on one thread. Their verdicts, and those of ``macros``, ``power``,
+for more than ten minutes on one thread. Their verdicts, and those of ``power``,
 ``ir``, ``levels`` and ``goals``, are not in this record. The flow's own figures on the
 extracted tile (``runs/tile_route.rst``) and the flat timing (``runs/flat_timing.rst``) show
 setup and hold missed at both corners, so ``slack`` cannot pass.
