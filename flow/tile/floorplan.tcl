@@ -549,6 +549,9 @@ source $::env(TILE_FLOW)/pins.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
+# RESET BYPASS
+source $::env(TILE_FLOW)/reset_mux.tcl
+
 # SCAN FLOPS
 source $::env(TILE_FLOW)/scan_swap.tcl
 
