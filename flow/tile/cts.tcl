@@ -26,10 +26,17 @@ detailed_placement
 set bank_pins [clock_detach_banks]
 
 # CLOCK TREES
-# clk enters at the middle of the south edge and pclk beside it.
+# clk enters at the middle of the south edge and pclk beside it. The tree is built for balance
+# alone (-no_timing): skew that the builder spends on the data paths of the placement estimate
+# does not hold on the routes, where the first routed tile came out with its registers 200 ps
+# apart. Clock gates may be copied towards their registers, so that a gate's clock comes
+# nearer to theirs. On the same placement this took the tree from 773-1,011 ps to 613-776 ps,
+# setup at SS after the tree's repair from -200.1 to -95.2 ps, and setup after the global
+# route's repair from -277.9 to -191.3 ps, with hold at FF from -115.5 to -4.1 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -distance_between_buffers 60
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -distance_between_buffers 60 \
+  -no_timing -clone_clock_gates
 join_fences
 detailed_placement
 
