@@ -23,7 +23,7 @@ TILE_ENV := TILE_FLOW=$(CURDIR)/$(TILE_FLOW) TILE_RESULTS=$(abspath $(TILE_PNR))
 # a stage reruns when its scripts, its inputs or an earlier stage change, never for a new date.
 TILE_SDC_FILES = $(TILE_SDC) $(filter-out $(TILE_SDC),$(wildcard $(dir $(TILE_SDC))*.sdc))
 TILE_COMMON := flow/lib/flow.tcl $(TILE_FLOW)/setup.tcl tools/pnr_tile.mk
-TILE_INPUTS_1_floorplan := $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
+TILE_INPUTS_1_floorplan := $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/reset_mux.tcl \
   $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/scan_trace.tcl $(TILE_NETLIST) $(TILE_SDC_FILES) $(TILE_BANK_LEF) $(TILE_BANK_LIB_SS) \
   $(TILE_BANK_LIB_FF)
 TILE_INPUTS_2_pdn := $(TILE_COMMON) $(TILE_FLOW)/pdn.tcl $(TILE_PNR)/1_floorplan.sha
