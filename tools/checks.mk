@@ -19,7 +19,7 @@ POPPY_LIST_OPTIONS := --list-option=-nospecify --library-option=-v
   check-bench-figures check-bank-layout-stages check-tile-layout-stages
 
 checks:
-	@status=0; for target in check-bank-layout check-tile-layout scan-sim-tile reset-check-bank reset-check-tile \
+	@status=0; for target in check-bank-layout check-tile-layout ir-tile scan-sim-tile reset-check-bank reset-check-tile \
 	  check-bench-figures; do $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; done; \
 	  exit $$status
 

@@ -7,6 +7,7 @@ TILE_SDC ?= constraints/tile_func.sdc
 TILE_BANK_LEF ?= $(BUILD)/bank/views/amu_bank.lef
 TILE_BANK_LIB_SS ?= $(BUILD)/bank/views/amu_bank_SS.lib
 TILE_BANK_LIB_FF ?= $(BUILD)/bank/views/amu_bank_FF.lib
+TILE_BANK_LIB_TT ?= $(BUILD)/bank/views/amu_bank_TT.lib
 TILE_BANK_GDS ?= $(BUILD)/bank/pnr/final.gds
 TILE_THREADS ?= 4
 TILE_ROUTE_THREADS ?= 8
@@ -37,7 +38,7 @@ TILE_INPUTS_4_cts := $(TILE_COMMON) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/fences.tcl
   $(TILE_FLOW)/clock_srams.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/scan_trace.tcl \
   $(TILE_FLOW)/scan_reorder.tcl flow/scripts/clock_macros.tcl $(TILE_PNR)/3_2_place.sha
 TILE_INPUTS_5_groute := $(TILE_COMMON) $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/route_layers.tcl \
-  $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl \
+  $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/vt_recover.tcl \
   flow/scripts/clock_macros.tcl $(TILE_PNR)/4_cts.sha
 TILE_INPUTS_6_route := $(TILE_COMMON) $(TILE_FLOW)/route.tcl $(TILE_PNR)/5_groute.sha
 TILE_INPUTS_6_1_route := $(TILE_COMMON) $(TILE_FLOW)/route_again.tcl $(TILE_PNR)/6_route.sha
@@ -62,7 +63,7 @@ TILE_STAGE_THREADS_6_1_route := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_1_route := $(TILE_ROUTE_TIMEOUT)
 
 .PHONY: floorplan-tile pdn-tile scan-tile place-tile groute-tile cts-tile global-route-tile route-tile \
-  finish-tile gds-tile clocks-tile image-tile layout-tile clean-tile tile-hash-force
+  finish-tile gds-tile clocks-tile image-tile layout-tile ir-tile clean-tile tile-hash-force
 
 floorplan-tile: $(TILE_PNR)/1_floorplan.odb
 pdn-tile: $(TILE_PNR)/2_pdn.odb
@@ -154,6 +155,24 @@ $(TILE_PNR)/final.gds: $(TILE_PNR)/final.odb $(TILE_BANK_GDS) flow/scripts/def_t
 	  --allow-empty 'fakeregfile_.*' > $(TILE_PNR)/logs/gds.log 2>&1 || { tail -n 20 $(TILE_PNR)/logs/gds.log; rm -f $@; exit 1; }; \
 	  echo "gds $$(( $$(date +%s) - start )) s exit 0" >> $(TILE_PNR)/reports/stage_times.txt
 	@tail -n 1 $(TILE_PNR)/logs/gds.log
+
+# STATIC IR DROP
+# The project's own estimate (flow/tile/ir_drop.tcl) at the typical corner, with each bank at
+# the power of its own whole sign-off run and each ingress SRAM at the specification's macro
+# power. It stands in for the sign-off's ir check, which stops on the limits' macro power of an
+# SRAM that only the banks hold.
+TILE_IR_LIMIT_PCT ?= 2.0
+TILE_SRAM_POWER_MW ?= 1.5
+TILE_BANK_REPORT ?= $(BUILD)/signoff/bank/report.json
+
+ir-tile: $(TILE_PNR)/final.odb
+	@rm -f $(TILE_PNR)/reports/ir_drop.txt
+	@bank_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(TILE_BANK_REPORT)) || { echo "FAIL ir_drop: no bank power in $(TILE_BANK_REPORT)"; exit 1; }; \
+	env $(TILE_ENV) TILE_CORNER=TT TILE_BANK_LIB_TT=$(abspath $(TILE_BANK_LIB_TT)) TILE_BANK_POWER_MW=$$bank_mw \
+	  TILE_SRAM_POWER_MW=$(TILE_SRAM_POWER_MW) timeout $(TILE_STAGE_TIMEOUT) laypnr -exit $(TILE_FLOW)/ir_drop.tcl \
+	  > $(TILE_PNR)/logs/ir_drop.log 2>&1 || { tail -n 20 $(TILE_PNR)/logs/ir_drop.log; exit 1; }
+	@python3 scripts/check_ir.py --report $(TILE_PNR)/reports/ir_drop.txt --limit-pct $(TILE_IR_LIMIT_PCT)
 
 clean-tile:
 	rm -rf $(TILE_PNR)
