@@ -7,6 +7,19 @@ source $::env(TILE_FLOW)/clock_balance.tcl
 source [file dirname $::env(TILE_FLOW)]/scripts/clock_macros.tcl
 source $::env(TILE_FLOW)/clock_groups.tcl
 source $::env(TILE_FLOW)/vt_recover.tcl
+source $::env(TILE_FLOW)/grid.tcl
+
+# RAIL ENDS
+# The project's static drop estimate of the first routed tile read 2.45% on VDD and 2.79% on
+# VSS against 2%, worst where rails run on past their last strap at the edges of rows beside
+# the SRAMs and the banks. The grid is built again with short straps at those ends: on the
+# first tile's tree the estimate fell from 2.04% and 2.23% to 1.24% and 1.09% (straps every
+# 2.7 um gave 0.88% and 0.83%, but on a full layout they moved the placement, and its tree
+# then missed hold on 6,679 ends). The grid is rebuilt here, after the tree, so that a change
+# of the grid does not move the placement and the tree.
+pdngen -ripup
+pdngen -reset
+tile_grid 5.4 1
 
 # GLOBAL ROUTE
 # Unlike the trial route after placement, this one must end without overflow.
