@@ -27,7 +27,7 @@ TILE_COMMON := flow/lib/flow.tcl $(TILE_FLOW)/setup.tcl tools/pnr_tile.mk
 TILE_INPUTS_1_floorplan := $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/reset_mux.tcl \
   $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/scan_trace.tcl $(TILE_NETLIST) $(TILE_SDC_FILES) $(TILE_BANK_LEF) $(TILE_BANK_LIB_SS) \
   $(TILE_BANK_LIB_FF)
-TILE_INPUTS_2_pdn := $(TILE_COMMON) $(TILE_FLOW)/pdn.tcl $(TILE_PNR)/1_floorplan.sha
+TILE_INPUTS_2_pdn := $(TILE_COMMON) $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/grid.tcl $(TILE_PNR)/1_floorplan.sha
 TILE_INPUTS_3_1_scan := $(TILE_COMMON) $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/scan_trace.tcl \
   $(TILE_PNR)/2_pdn.sha
 TILE_INPUTS_3_2_place := $(TILE_COMMON) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/place_report.tcl \
@@ -38,7 +38,7 @@ TILE_INPUTS_4_cts := $(TILE_COMMON) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/fences.tcl
   $(TILE_FLOW)/clock_srams.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/scan_trace.tcl \
   $(TILE_FLOW)/scan_reorder.tcl flow/scripts/clock_macros.tcl $(TILE_PNR)/3_2_place.sha
 TILE_INPUTS_5_groute := $(TILE_COMMON) $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/route_layers.tcl \
-  $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/vt_recover.tcl \
+  $(TILE_FLOW)/fences.tcl $(TILE_FLOW)/clock_balance.tcl $(TILE_FLOW)/clock_groups.tcl $(TILE_FLOW)/vt_recover.tcl $(TILE_FLOW)/grid.tcl \
   flow/scripts/clock_macros.tcl $(TILE_PNR)/4_cts.sha
 TILE_INPUTS_6_route := $(TILE_COMMON) $(TILE_FLOW)/route.tcl $(TILE_PNR)/5_groute.sha
 TILE_INPUTS_6_1_route := $(TILE_COMMON) $(TILE_FLOW)/route_again.tcl $(TILE_PNR)/6_route.sha
