@@ -4,10 +4,14 @@ design = "design.json"
 # times its time.
 patience = 3
 
+# The tile's layout folder; -D tile_pnr=FOLDER judges a layout built elsewhere.
+[vars]
+tile_pnr = "build/tile/pnr"
+
 [files]
 synth = "build/tile/synth/amu_tile.v"
-def = "build/tile/pnr/final.def"
-gds = "build/tile/pnr/final.gds"
+def = "$tile_pnr/final.def"
+gds = "$tile_pnr/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
