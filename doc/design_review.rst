@@ -5,8 +5,8 @@ The tile plan was checked before design work by working concrete cases through i
 counts against the floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows 1 to 9 come from the first review of the plan, rows 10 to 12 from the second,
-rows 13 to 21 were found while writing the AMU tile plan, and rows 22 and 23 came from the first
-placements and sign-off runs. Testbench runs are those of the top-level testbench, selected by
+rows 13 to 21 were found while writing the AMU tile plan, and rows 22 to 29 came from the first
+placements, layouts and sign-off runs. Testbench runs are those of the top-level testbench, selected by
 ``+test=NAME``, and the models run under ``make model``.
 
 .. list-table::
@@ -218,9 +218,11 @@ placements and sign-off runs. Testbench runs are those of the top-level testbenc
        register in the functional mode as timing and the sign-off's crossing check see it.
        The bank's netlist maps the same module to an AO22 and is clean.
      - serious
-     - None yet. Synthesis is to map the bypass of each ``amu_reset_sync`` to a multiplexer
-       with no redundant term; the RTL needs no change.
-     - ``crossings`` of the tile's sign-off (``reset/rst_n``)
+     - The tile's floorplan stage checks that the third term of each OA222 that reads
+       ``rst_n`` or ``presetn`` is the consensus of the other two and drops it (OA22); the APB
+       synchronizer's multiplexer, which synthesis put among the cells of ``u_apb_regs``, is
+       the second such cell. The RTL needs no change, and the netlists stay equal to it.
+     - ``crossings`` of the tile's sign-off (``reset/rst_n``), ``equiv`` and ``rtl``
    * - 25
      - Clock gates whose enable comes from a port in the same cycle (``rsp<q>_ready`` to
        ``u_response_switch.u_gate_sample``, ``req<p>_valid`` to ``u_ingress<p>.u_gate_control``)
@@ -237,6 +239,36 @@ placements and sign-off runs. Testbench runs are those of the top-level testbenc
        32 ps of the top registers that talk to them, come 82 to 117 ps late on the extracted
        layout, and the paths out of the banks miss setup by up to 365 ps.
      - serious
-     - In part: buffers at least every 60 um of trunk, and a second balance on the global
-       routes. The balance on the extracted layout, by ECO, is still to come.
+     - In part: buffers at least every 60 um of trunk, a second balance on the global routes,
+       and a tree built for balance alone (row 29). On the second routed tile the latency is
+       567 to 777 ps at SS, and the banks come 20 to 66 ps after the top registers at SS and
+       -8 to +21 ps at FF; setup misses by 173.0 ps. A balance on the extracted layout, by ECO,
+       is still to come.
      - ``make clocks-tile``, ``slack`` of the tile's sign-off, ``make flat-timing``
+   * - 27
+     - The tile's static drop, estimated on the first routed tile at the typical corner with
+       each bank at its own run's power, was 2.45% on VDD and 2.79% on VSS against 2%, worst
+       where M1 and M2 rails run on past their last M5 strap at the ends of rows beside the
+       SRAMs and the banks. The sign-off's own ``ir`` check cannot judge the tile.
+     - serious
+     - After the clock tree the grid is built again with short straps at the rail ends. The
+       second routed tile reads 1.46% (VDD) and 1.51% (VSS).
+     - ``make ir-tile``
+   * - 28
+     - Repair before detailed routing sizes all cells together and swaps many to SLVT on
+       paths that met: the routed tile had 38.8% and then 40.4% SLVT cells against 35%.
+     - moderate
+     - After hold repair on the global routes, cells with over 75 ps of setup slack go back to
+       the LVT cell of the same size until the share is under 33%. The second routed tile has
+       31.4%.
+     - ``make check-tile-layout`` (``slvt``)
+   * - 29
+     - The tile's tree builder spends skew on the data paths that the placement estimates
+       show. That skew does not hold on the routes: the first routed tile's registers spread
+       over 200 ps at SS, and 30,307 hold buffers were added at the tree stage alone.
+     - serious
+     - The tree is built for balance alone, and clock gates may be copied towards their
+       registers. On the second routed tile setup at SS went from -364.6 to -173.0 ps and hold
+       from -167.7 to -34.4 ps, with 26 ends missing hold in place of 3,637.
+     - tile clock tree and final stages (``cts_corners.txt``, ``final_corners.txt``)
+

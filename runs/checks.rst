@@ -21,6 +21,8 @@ target                      what it runs
 ``reset-check-bank``,       the four-state reset check on the RTL and on the synthesized
 ``reset-check-tile``        netlists
 ``check-bench-figures``     a sign-off bench run of the tile and its ``FIGURE`` lines
+``ir-tile``                 the static IR drop estimate of the routed tile, which stands in for
+                            the sign-off's ``ir`` check (see below)
 ``checks``                  all of the above, each failure reported
 ==========================  ====================================================================
 
@@ -70,7 +72,7 @@ Results on the current databases
 
 The databases were being rebuilt while the checks ran, so each figure belongs to the file of
 that moment. The tile's routed rows come from the first routed tile (``runs/tile_route.rst``,
-flow of ``f83234c``).
+flow of ``f83234c``) unless marked as the second layout (flow of ``7f624db``).
 
 ================================  ===========================================  ===============
 check                             figure                                       result
@@ -95,6 +97,15 @@ tile routed netlist, SLVT         74,156 of 191,111 cells, 38.8% (30.9% of     f
                                   area), against 35%
 tile scan shift (routed tile      112 chains, 82,882 flops, longest 776,       pass
 and bank)                         about 16 minutes
+tile routed DEF, second layout    24 of 24 items, fences at most 70%, wires    pass
+                                  on M1 to M7 only, 32 chains up to 776 flops
+tile routed netlist, SLVT,        55,693 of 177,508 cells, 31.4% (23.9% of     pass
+second layout                     area)
+tile static IR drop, first        VDD 2.455% (17.2 mV), VSS 2.789% (19.5 mV)   fail
+layout                            against 2%
+tile static IR drop, second       VDD 1.459% (10.2 mV), VSS 1.510% (10.6 mV)   pass
+layout
+tile scan shift, second layout    112 chains, 82,882 flops, longest 776        pass
 tile placed netlist, SLVT         38,230 of 149,242 cells, 25.6%               pass, shown
                                                                                only
 tile scan shift (placed tile,     112 chains, 82,816 flops, top chains 768     pass
@@ -195,3 +206,19 @@ Open
   tree while the checks ran.
 - The 70% ceiling, the 2-point tolerance and the classification of channels by row cover are
   our own rules. The requirements give only the 56% start and the 12 um limit.
+
+Static IR drop of the tile
+--------------------------
+
+The sign-off's ``power`` and ``ir`` checks stop at the tile on the locked limits' macro power
+for ``fakeregfile_128x64``, which lies only inside the banks (``signoff/pending``). ``make
+ir-tile`` stands in: ``flow/tile/ir_drop.tcl`` reads the routed tile at the typical corner
+(0.7 V) with its extracted parasitics, takes cell power from the libraries at the timer's
+default activity, sets each bank to the power of the bank's own sign-off run (180.6 mW) and
+each ingress SRAM to the specification's 1.5 mW, feeds both supplies over their top straps, and
+writes the worst drop of each net from the voltage of every supply pin; ``scripts/check_ir.py``
+holds it against 2%. The estimate is not the sign-off's: it has no simulated workload, and
+its sources are the straps, not bumps. It was seen failing on the first routed tile (2.455% on
+VDD, 2.789% on VSS) and on a report with a figure missing (``FAIL ir_drop:
+VDD_worst_drop_pct missing``).
+

@@ -22,6 +22,10 @@ tile   cts     60 um trunk bound    -200.1       -106,870       +0.9       n/a  
 tile   groute  balanced on routes   -277.9       -427,118       -115.5     13,815    n/a    27,087     tile_route.rst
 tile   route   two calls            n/a          n/a            n/a        n/a       0      n/a        tile_route.rst
 tile   final   extracted            -364.6       -486,803       -64.5      n/a       0      27,087     tile_route.rst
+tile   groute  trial, 3 shorts      -232.8       -64,634        -0.3       5,844     3      n/a        tile_route.rst
+tile   cts     balanced tree        -138.1       -30,197        +2.0       n/a       n/a    n/a        tile_route.rst
+tile   groute  Vt recovery          -208.0       -89,433        -6.8       6,208     n/a    n/a        tile_route.rst
+tile   final   second, extracted    -173.0       -58,389        -18.8      n/a       0      25,950     tile_route.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the

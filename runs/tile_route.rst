@@ -103,3 +103,52 @@ chains of at most 776 flops, on their partitions and ports.
 fails. SS ``func``: setup -360.1 ps on 5,772 ends, hold -128.1 ps on 1,118; FF ``func``: hold
 -56.3 ps on 2,390; FF ``shift``: hold -144.7 ps. The bank views agree with the flat banks
 within 15 ps on the ``func`` setup paths across the bank ports.
+
+Second routed tile
+==================
+
+Built by ``make layout-tile`` with the flow of commit ``7f624db`` (RTL of ``0e93812``, same
+synthesized netlist), from the floorplan on. Its changes against the first: the reset bypass
+OA222 cells rewritten to OA22 at the floorplan (design review row 24), a tree built for balance
+alone with clock gates free to be copied (row 29), the grid built again after the tree with
+short straps at the rail ends (row 27), SLVT cells with slack returned to LVT after hold repair
+(row 28), and a second detailed-route call that routes the nets of leftover violations again.
+Two trials led to it. The first, with the tree change and the reset rewrite, left 3 shorts after
+the second detailed-route call (M5 to M7 in the SRAM row of port 2), so extraction refused it;
+its global-route figures are in the table of ``runs/runs.rst``. The second, with M5 and M6
+straps every 2.7 um from the grid stage on, moved the placement, and its tree then missed hold
+on 6,679 ends and stopped at the hold repair's buffer limit; so the grid now changes only after
+the tree. The placement and tree of the layout below are those of the first trial.
+
+==================  ===========  ===========  ============  ===========  ==========
+stage               setup WNS    setup TNS    hold SS       hold FF      ends
+==================  ===========  ===========  ============  ===========  ==========
+tree (``4_cts``)    -138.1       -30,197      +2.1          +2.0         1,081 s
+global route, as    -292.6       -254,127     -52.4         -34.4        4,255 s,
+built                                                                    440 h
+after repair and    -208.0       -89,433      +2.3          -6.8         2,325 s,
+Vt recovery                                                              191 h
+final, extracted    -173.0       -58,389      -34.4         -18.8        1,663 s,
+                                                                         26 h
+==================  ===========  ===========  ============  ===========  ==========
+
+The tree reaches the registers after 549 to 800 ps as built; on the extracted layout after 567
+to 777 ps at SS and 346 to 497 ps at FF (``make clocks-tile``). The banks come 20 to 66 ps after
+the top registers that talk to them at SS and -8 to +21 ps at FF, against 82 to 117 ps late at
+SS on the first tile. The global route left 6,208 tracks over the adjusted capacity on 5,723
+gcell edges, none short of free tracks (13,815 on the first tile). The Vt recovery took the
+SLVT share from 38.5% to 31.7% of cells on the global routes (``global_route_vt.txt``), with
+setup WNS unchanged. The first detailed-route call ended with no violation after 19 minutes, so
+the second had nothing to do. Design area 132,122 um2 at 51% of the core.
+
+The worst setup ends at SS: the enable of the response switch's ``u_gate_valid`` copies from
+``output_valid`` (-173.0 ps, 15 levels), the SRAM read addresses of ports 1 and 2 from the
+request switch's ``bank_credit`` (-159.1 ps, 23 levels) and the enable of ``u_gate_sample`` from
+``rsp0_ready`` (-144.9 ps, 6 levels). The two clock-gate enables are clocked 300 to 440 ps
+ahead of their registers (design review row 25); the SRAM address path is logic depth.
+
+Project checks on the second routed tile: ``make check-tile-layout`` passes all 24 items of the
+routed stage, the fences at most 70%, with 55,693 SLVT cells of 177,508 (31.4%, 23.9% of area);
+``make ir-tile`` reads 1.459% on VDD and 1.510% on VSS against 2% (10.2 and 10.6 mV, the banks
+at 180.6 mW each from the bank's sign-off run); ``make scan-sim-tile`` shifts through all 112
+chains (82,882 flops, longest 776).
