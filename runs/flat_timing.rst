@@ -194,3 +194,25 @@ Not run
 - With the tile's SPEF missing, the make target's timer reports the partly annotated nets of
   the last bank read only (665 where ``sta`` counts 2,657). With the tile's SPEF read, both
   report none. Without it the run is refused anyway outside development.
+
+Second routed tile
+------------------
+
+``make flat-timing`` on the second routed tile (``runs/tile_route.rst``, flow of ``7f624db``)
+with the same routed banks. Every session still fails, by far less:
+
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+session     setup WNS    setup TNS    views       hold WNS     hold TNS    views
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+SS func     -184.3       -55,018.6    -173.0      -31.2        -3,111.8    -31.9
+SS shift    +4,846.0     0            +5,115.3    -43.1        -2,195.7    -72.3
+FF func     +78.5        0            +84.4       -7.0         -39.8       -14.7
+FF shift    +5,333.2     0            +5,462.9    -53.2        -106.9      -59.3
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+
+Setup at SS fails on 1,591 ends flat; hold on 317 ends at SS ``func``, 276 at SS ``shift``, 14
+at FF ``func`` and 16 at FF ``shift``. No loaded net lacks parasitics. Across the banks' ports
+flat and views now differ by up to 39 ps at SS on ``func`` paths (hold into a bank 33 ps better
+flat, setup into ``u_bank1`` and ``u_bank2`` 39 ps worse flat) and by 8 to 9 ps in each
+direction at FF, against up to about 90 ps at SS on the first tile; ``shift`` setup into a bank
+is about 330 ps worse flat, the synchronizers' reset bypass as before.
