@@ -26,8 +26,12 @@ tile   groute  trial, 3 shorts      -232.8       -64,634        -0.3       5,844
 tile   cts     balanced tree        -138.1       -30,197        +2.0       n/a       n/a    n/a        tile_route.rst
 tile   groute  Vt recovery          -208.0       -89,433        -6.8       6,208     n/a    n/a        tile_route.rst
 tile   final   second, extracted    -173.0       -58,389        -18.8      n/a       0      25,950     tile_route.rst
+tile   signoff whole, first tile    n/a          n/a            n/a        n/a       0      n/a        tile_signoff_2.rst
+tile   signoff second tile, --only  -186.5       -48,880        -92.5      n/a       n/a    25,493     tile_signoff_2.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
-run did not produce. The tile's overflow of the first run counts congested gcells; that of the later runs counts
+run did not produce. The tile's sign-off rows give the DRC deck's count (the first tile's whole
+run, stopped in the routing check) and the sign-off's own slack, hold over both modes, and cell
+area (the second tile's ``--only`` runs). The tile's overflow of the first run counts congested gcells; that of the later runs counts
 tracks over the adjusted capacity.
