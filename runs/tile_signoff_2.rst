@@ -125,6 +125,12 @@ began)::
             fail pending/reset/rst_n: nothing fails under the pending row
             tile:crossings:reset/rst_n: remove the row
 
+The run was stopped after 2 hours 20 minutes, at the end of the session's time, while its
+audit sessions of the constraints went on one a mode and corner; ``parasitics``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``levels`` and ``goals`` had not reported. The early
+run on this layout's placed DEF (``--early``, ideal clocks) passed ``sdc`` (23 items),
+``constrained`` (19) and ``exceptions`` (3).
+
 What these runs decided:
 
 - The reset bypass is mended: ``crossings`` fails only on its now empty pending row, which has
