@@ -1,0 +1,286 @@
+# ECO ON THE ROUTED TILE
+# One repair round on the routed database, on parasitics extracted from its own wires. The
+# sign-off checks of the second routed tile found three kinds of fault that the stages before
+# routing cannot see or do not repair:
+# - ports that meet logic with no buffer between (ten APB and reset inputs, and the scan
+#   outputs, which the chains' last flops drive straight);
+# - slew over the limit at SS on nets that the clock tree stage changed after its electrical
+#   repair (the test-enable pins of the copied clock gates) and on long wires into hold
+#   buffers, which the global-route stage does not repair;
+# - hold in shift mode from the reset inputs, which the function SDC leaves out, and a few
+#   scan inputs in function mode.
+# Only new and resized cells move, and only the nets whose pins changed are routed again.
+set ::clock_tree_built 1
+source $::env(TILE_FLOW)/setup.tcl
+load_design 6_1_route
+source $::env(TILE_FLOW)/fences.tcl
+source $::env(TILE_FLOW)/route_markers.tcl
+source $::env(TILE_ECO_STEPS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+set lines {}
+
+# PARASITICS OF THE ROUTED WIRES
+# The kit has one set of extraction rules, so both corners read the same file.
+flow_extract $platform/rcx_patterns.rules $results/eco_before.spef {ss ff}
+flow_report_corners $reports/eco_before.txt {ss ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_design_rules.txt
+
+proc eco_cell_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+# The edits go into one session of the layout tool's own ECO command, which places the cells
+# that changed and routes only the nets that changed. A first try with a plain incremental
+# global route rerouted 6,570 nets for about 200 edits, and its detailed route went from
+# 162,000 markers down to 33,000 and back up to 181,000 in eight iterations.
+set cells_before [eco_cell_count]
+eco_session_open
+
+# PORT BUFFERS
+# A signal port whose net reaches any pin other than a buffer's or an inverter's gets a buffer
+# of its own beside the pin, between the port and the net: inputs drive the old net through it,
+# outputs are driven from it. Clock and supply ports are left alone. (Taking inverters for
+# logic, a first try buffered 714 ports, where the sign-off's port check names 47.)
+proc eco_is_buffer {iterm} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc eco_port_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set core [$block getCoreArea]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set needs 0
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock] && ![eco_is_buffer $iterm]} {
+        set needs 1
+      }
+    }
+    if {!$needs} {
+      continue
+    }
+    # Place beside the pin, inside the core
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master "eco_port_[regsub -all {[\[\]]} $name _]"]
+    set port_net [odb::dbNet_create $block "eco_port_net_[regsub -all {[\[\]]} $name _]"]
+    $port_net setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $name
+  }
+  return $added
+}
+
+set buffered [eco_port_buffers BUFx4_ASAP7_75t_L]
+lappend lines "port_buffers [llength $buffered]"
+lappend lines "ports_buffered [join $buffered { }]"
+
+# ELECTRICAL REPAIR
+# repair_design cannot serve here: it judges slew on its own estimate of the wires, which on
+# this tile found 6,371 slew misses and 13,293 long wires and added 30,000 cells, where the
+# extraction finds about 150 pins over the limit. The misses are mended one net at a time
+# instead, from the extracted report: long wires from weak drivers (scan flops, small
+# inverters, 100 to 400 um) get a repeater half-way between the driver and their loads, and
+# nets with many loads (the copied clock gates' test enables) get one buffer for each group of
+# loads that lie together. Clock nets are left to the tree.
+proc eco_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# loads: list of {name x y}; returns groups of at most size loads, split across the wider span
+proc eco_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [eco_groups [lrange $sorted $half end] $size]]
+}
+
+proc eco_centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# report: report_check_types -max_slew -violators; returns report lines
+proc eco_fix_slew {report buffer group_size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $report r]
+  set nets {}
+  set pins 0
+  set marked 0
+  while {[gets $channel line] >= 0} {
+    if {[string first VIOLATED $line] >= 0} {
+      incr marked
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line - pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+      error "violating pin $pin of $report has no net"
+    }
+    incr pins
+    dict set nets [get_full_name $net] 1
+  }
+  close $channel
+  if {$pins != $marked} {
+    error "$report: [expr {$marked - $pins}] of $marked violation lines not read"
+  }
+  set repeated 0
+  set grouped 0
+  set skipped {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      lappend skipped $name
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [eco_pin_xy $iterm] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $pin_name $x $y [[[$iterm getInst] getMaster] getName]]
+      } else {
+        lappend loads [list $pin_name $x $y]
+      }
+    }
+    # A gated clock (driven by a clock gate) is left to the tree, as are nets of ports.
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0 ||
+        [string match ICG* [lindex $driver 3]]} {
+      lappend skipped $name
+      continue
+    }
+    if {[llength $loads] > $group_size} {
+      foreach group [eco_groups $loads $group_size] {
+        lassign [eco_centre $group] x y
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+      incr grouped
+    } else {
+      lassign [eco_centre $loads] x y
+      set x [expr {([lindex $driver 1] + $x) / 2.0 / $dbu}]
+      set y [expr {([lindex $driver 2] + $y) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $buffer -net $name -location [list $x $y]
+      incr repeated
+    }
+  }
+  return [list "slew_pins $pins" "slew_nets [dict size $nets]" "slew_nets_repeated $repeated" \
+    "slew_nets_grouped $grouped" "slew_nets_left [llength $skipped] [join $skipped { }]"]
+}
+
+lappend lines {*}[eco_fix_slew $reports/eco_before_design_rules.txt BUFx6f_ASAP7_75t_L 6]
+set added [expr {[eco_cell_count] - $cells_before}]
+lappend lines "cells_after_slew_repair $added"
+
+# HOLD IN FUNCTION MODE
+# Hold repair legalizes around its buffers and moved 3,625 cells in a first try (the SRAMs' tie
+# cells among them), each a net to route again. The cells that stand are locked while it runs,
+# so that only its own buffers find places.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# A margin just under zero pads no end that already meets: on this tile the padding for
+# coupling resized a thousand cells, and every resized cell costs a route.
+eco_hold_repair -0.5 2
+
+# HOLD IN SHIFT MODE
+# The shift SDC holds scan_en and test_mode high, and the resets then reach the registers
+# straight from their pins; it gives rst_n and presetn input delays on their clocks and times
+# their hold, which the function SDC leaves out at the synchronizers. Hold is repaired once more
+# under those changes.
+if {[info commands at_mean_arrival] eq ""} {
+  error "the SDC's port budget helper at_mean_arrival is not loaded"
+}
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+flow_report_corners $reports/eco_shift_before.txt {ss ff}
+eco_hold_repair -0.5 2
+flow_report_corners $reports/eco_shift.txt {ss ff}
+unset_input_delay -min -clock clk [get_ports rst_n]
+unset_input_delay -min -clock pclk [get_ports presetn]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lappend lines "cells_added [expr {[eco_cell_count] - $cells_before}]"
+
+# PLACEMENT AND ROUTING OF THE EDITS
+join_fences
+file delete $reports/eco_drc.rpt
+set result [eco_session_route M2 M7 $reports/eco_drc.rpt]
+dict for {key value} $result {
+  lappend lines "eco_route_$key $value"
+}
+check_placement -verbose
+lassign [route_report_markers $reports/eco_drc.rpt] markers nets
+lappend lines "first_call_violations $markers"
+lassign [route_nets_again $markers $nets $reports/eco_again 2] markers round_lines
+lappend lines {*}$round_lines
+lappend lines "router_violations $markers"
+global_connect
+
+lappend lines "stage_seconds [expr {[clock seconds] - $stage_start}]"
+flow_write_lines $reports/eco.txt $lines
+flow_save_stage $results 6_2_eco
