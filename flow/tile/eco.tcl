@@ -84,17 +84,21 @@ proc eco_port_buffers {master_name} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    # The port keeps its net, so that the net is still named after the port, and the cells move
+    # to a new inner net behind the buffer.
     set inst [odb::dbInst_create $block $master "eco_port_[regsub -all {[\[\]]} $name _]"]
-    set port_net [odb::dbNet_create $block "eco_port_net_[regsub -all {[\[\]]} $name _]"]
-    $port_net setSigType SIGNAL
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block "eco_port_net_[regsub -all {[\[\]]} $name _]"]
+    $inner setSigType SIGNAL
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$inst findITerm A] connect $port_net
-      [$inst findITerm Y] connect $net
-    } else {
       [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $port_net
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -112,7 +116,8 @@ lappend lines "ports_buffered [join $buffered { }]"
 # this tile found 6,371 slew misses and 13,293 long wires and added 30,000 cells, where the
 # extraction finds about 150 pins over the limit. The misses are mended one net at a time
 # instead, from the extracted report: long wires from weak drivers (scan flops, small
-# inverters, 100 to 400 um) get a repeater half-way between the driver and their loads, and
+# inverters, 100 to 400 um) get a repeater half-way between the driver and each load over the
+# limit, and
 # nets with many loads (the copied clock gates' test enables) get one buffer for each group of
 # loads that lie together. Clock nets are left to the tree.
 proc eco_pin_xy {iterm} {
@@ -170,7 +175,7 @@ proc eco_fix_slew {report buffer group_size} {
       error "violating pin $pin of $report has no net"
     }
     incr pins
-    dict set nets [get_full_name $net] 1
+    dict lappend nets [get_full_name $net] $pin
   }
   close $channel
   if {$pins != $marked} {
@@ -209,15 +214,34 @@ proc eco_fix_slew {report buffer group_size} {
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
       incr grouped
-    } else {
-      lassign [eco_centre $loads] x y
-      set x [expr {([lindex $driver 1] + $x) / 2.0 / $dbu}]
-      set y [expr {([lindex $driver 2] + $y) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell $buffer -net $name -location [list $x $y]
+      continue
+    }
+    # Each load over the limit gets its own repeater half-way from the driver; a miss at the
+    # driver's own pin takes the loads' centre. (Loads on both sides of a driver put a single
+    # repeater at the centre back beside the driver, which mended nothing in a first try.)
+    # The database escapes brackets in names, and the timing report does not.
+    set over [lmap pin [dict get $nets $name] {string map {\\ {}} $pin}]
+    set far {}
+    foreach load $loads {
+      if {[string map {\\ {}} [lindex $load 0]] in $over} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} {
+      set far [list [concat [list {}] [eco_centre $loads]]]
+    }
+    foreach load $far {
+      set x [expr {([lindex $driver 1] + [lindex $load 1]) / 2.0 / $dbu}]
+      set y [expr {([lindex $driver 2] + [lindex $load 2]) / 2.0 / $dbu}]
+      if {[lindex $load 0] eq ""} {
+        insert_buffer -buffer_cell $buffer -net $name -location [list $x $y]
+      } else {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [lindex $load 0]] -location [list $x $y]
+      }
       incr repeated
     }
   }
-  return [list "slew_pins $pins" "slew_nets [dict size $nets]" "slew_nets_repeated $repeated" \
+  return [list "slew_pins $pins" "slew_nets [dict size $nets]" "slew_repeaters $repeated" \
     "slew_nets_grouped $grouped" "slew_nets_left [llength $skipped] [join $skipped { }]"]
 }
 
@@ -229,13 +253,24 @@ lappend lines "cells_after_slew_repair $added"
 # Hold repair legalizes around its buffers and moved 3,625 cells in a first try (the SRAMs' tie
 # cells among them), each a net to route again. The cells that stand are locked while it runs,
 # so that only its own buffers find places.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_lock_standing {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
+
+set locked [eco_lock_standing]
 # A margin just under zero pads no end that already meets: on this tile the padding for
 # coupling resized a thousand cells, and every resized cell costs a route.
 eco_hold_repair -0.5 2
@@ -261,25 +296,46 @@ unset_input_delay -min -clock pclk [get_ports presetn]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $locked
 lappend lines "cells_added [expr {[eco_cell_count] - $cells_before}]"
 
 # PLACEMENT AND ROUTING OF THE EDITS
-join_fences
-file delete $reports/eco_drc.rpt
-set result [eco_session_route M2 M7 $reports/eco_drc.rpt]
-dict for {key value} $result {
-  lappend lines "eco_route_$key $value"
+proc eco_route {tag} {
+  global reports
+  join_fences
+  file delete $reports/eco_${tag}_drc.rpt
+  set lines {}
+  dict for {key value} [eco_session_route M2 M7 $reports/eco_${tag}_drc.rpt] {
+    lappend lines "${tag}_route_$key $value"
+  }
+  check_placement -verbose
+  lassign [route_report_markers $reports/eco_${tag}_drc.rpt] markers nets
+  lappend lines "${tag}_first_call_violations $markers"
+  lassign [route_nets_again $markers $nets $reports/eco_${tag}_again 2] markers round_lines
+  lappend lines {*}$round_lines
+  lappend lines "${tag}_router_violations $markers"
+  global_connect
+  return $lines
 }
-check_placement -verbose
-lassign [route_report_markers $reports/eco_drc.rpt] markers nets
-lappend lines "first_call_violations $markers"
-lassign [route_nets_again $markers $nets $reports/eco_again 2] markers round_lines
-lappend lines {*}$round_lines
-lappend lines "router_violations $markers"
-global_connect
+lappend lines {*}[eco_route round1]
+
+# SECOND ROUND
+# The first round's repeaters leave a few pins over the limit (19 of 155 at SS on the second
+# tile, most of them inputs of hold buffers whose nets were only halved). A second round reads
+# the extraction of the first round's wires, mends those the same way, repairs any hold that the
+# new cells cost in function mode and routes again.
+flow_extract $platform/rcx_patterns.rules $results/eco_round1.spef {ss ff}
+flow_report_corners $reports/eco_round1.txt {ss ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_round1_design_rules.txt
+eco_session_open
+foreach line [eco_fix_slew $reports/eco_round1_design_rules.txt BUFx6f_ASAP7_75t_L 6] {
+  lappend lines "round2_$line"
+}
+set locked [eco_lock_standing]
+eco_hold_repair -0.5 2
+eco_unlock $locked
+lappend lines {*}[eco_route round2]
+lappend lines "cells_added_in_all [expr {[eco_cell_count] - $cells_before}]"
 
 lappend lines "stage_seconds [expr {[clock seconds] - $stage_start}]"
 flow_write_lines $reports/eco.txt $lines
