@@ -28,10 +28,13 @@ tile   groute  Vt recovery          -208.0       -89,433        -6.8       6,208
 tile   final   second, extracted    -173.0       -58,389        -18.8      n/a       0      25,950     tile_route.rst
 tile   signoff whole, first tile    n/a          n/a            n/a        n/a       0      n/a        tile_signoff_2.rst
 tile   signoff second tile, --only  -186.5       -48,880        -92.5      n/a       n/a    25,493     tile_signoff_2.rst
+tile   signoff whole, second tile   n/a          n/a            n/a        n/a       0      n/a        tile_signoff_3.rst
+tile   eco     third, extracted     -172.8       -58,798        -0.0       1,145     0      25,979     tile_route.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
-run did not produce. The tile's sign-off rows give the DRC deck's count (the first tile's whole
-run, stopped in the routing check) and the sign-off's own slack, hold over both modes, and cell
-area (the second tile's ``--only`` runs). The tile's overflow of the first run counts congested gcells; that of the later runs counts
-tracks over the adjusted capacity.
+run did not produce. The tile's sign-off rows give the DRC deck's count (the first and second
+tiles' whole runs, both stopped in the routing check) and the sign-off's own slack, hold over
+both modes, and cell area (the second tile's ``--only`` runs). The tile's overflow of the first
+run counts congested gcells; that of the later runs counts tracks over the adjusted capacity,
+and the ECO row gives that of its first round's incremental global route.

@@ -152,3 +152,74 @@ routed stage, the fences at most 70%, with 55,693 SLVT cells of 177,508 (31.4%, 
 ``make ir-tile`` reads 1.459% on VDD and 1.510% on VSS against 2% (10.2 and 10.6 mV, the banks
 at 180.6 mW each from the bank's sign-off run); ``make scan-sim-tile`` shifts through all 112
 chains (82,882 flops, longest 776).
+
+Third routed tile: ECO on the routed database
+=============================================
+
+Built by ``make layout-tile`` with the flow of commit ``7efe286`` (stage ``6_2_eco``,
+``flow/tile/eco.tcl``), from the second tile's routed database
+(``6_1_route``); the stages before it are the second tile's. The round works on the extraction
+of the routed wires and aims at the faults that the sign-off checks of the second tile found
+and the stages before routing cannot mend (``runs/tile_signoff_2.rst``):
+
+- Port buffers: 51 ports met a cell other than a buffer or inverter (ten APB inputs, presetn,
+  two ready outputs and the scan outputs that the chains' last flops drive straight). Each got a
+  BUFx4 beside its pin, the port keeping its net.
+- Slew: 155 pins over 0.32 ns at SS on 101 nets. Long wires from scan flops, small inverters and
+  hold buffers' drivers got a repeater half-way between the driver and each load over the limit
+  (114), and five test-enable nets of copied clock gates a buffer for each group of six loads.
+  A second round on the extraction of the first round's wires mended 11 of the 14 pins that were
+  left. One clock net (the gated clock of the response switch's ``u_gate_valid``, 248 um from
+  the gate to its first buffer at 0.390 ns) is left to the tree.
+- Hold: repaired in function mode and again under the shift mode's test controls, with input
+  delays on ``rst_n`` and ``presetn``, which the function SDC leaves untimed at the synchronizers
+  (``rst_n`` into ``u_reset_sync.stage1`` read -71.7 ps at SS), with every standing cell locked.
+
+Three tries led to the stage. The layout tool's electrical repair on its own estimate of the
+wires found 6,371 slew misses and added 30,000 cells, and the stage now stops above 3,000 (it
+is not used). A plain incremental global route after the edits rerouted 6,570 nets, because hold
+repair had moved 3,625 standing cells (the SRAMs' tie cells among them), and the detailed route
+went from 162,000 markers to 33,000 and back to 181,000 in eight iterations; it was stopped. A
+repeater at the centre of all loads fell back beside drivers whose loads lie on both sides, and
+mended nothing on those nets. The stage as committed adds 231 cells, routes in the tool's own
+ECO session with no router violation after either round, and took 724 s on eight threads.
+
+==================  ===========  ===========  ============  ===========  ==========
+point               setup WNS    setup TNS    hold SS       hold FF      ends
+==================  ===========  ===========  ============  ===========  ==========
+before (extracted)  -173.0       -58,389      -34.4         -18.8        1,663 s,
+                                                                         26 h
+shift, before       -173.0       -57,942      -71.7         -58.1        6 h
+hold repair
+final, extracted    -172.8       -58,798      +3.4          -0.0         1,691 s,
+                                                                         1 h
+==================  ===========  ===========  ============  ===========  ==========
+
+Pins over the slew limit at SS in the flow's own report fell from 155 to 1. Setup is unchanged:
+its causes (design review row 25 and the SRAM address depth) are not touched by this round.
+Picture of the third tile: pictures/tile_routed.png.
+
+Project checks on the third tile (same commit): ``make check-tile-layout`` passes all 24 items
+of the routed stage, with 55,693 SLVT cells of 177,739 (23.8% of area); ``make ir-tile`` reads
+1.459% on VDD and 1.509% on VSS against 2%; ``make scan-sim-tile`` shifts through all 112
+chains (82,882 flops, longest 776), the scan outputs now through their port buffers. The tree
+reaches the registers after 567 to 777 ps at SS and 346 to 497 ps at FF (``make clocks-tile``);
+the banks come 20 to 66 ps after the top registers at SS, as on the second tile.
+
+Flat timing (``make flat-timing``) still fails in all four sessions, with every net annotated:
+
+==========  ===========  ===========  ===========  ==============
+session     setup WNS    hold WNS     hold ends    hold with views
+==========  ===========  ===========  ===========  ==============
+SS func     -185.1       -31.0        288          +3.4
+SS shift    met          -27.8        236          +3.4
+FF func     met          -14.9        165          -0.0
+FF shift    met          -13.1        103          -0.5
+==========  ===========  ===========  ===========  ==============
+
+The worst flat hold misses are at the response outputs, whose output delays the SDC's budget
+helper refers to a register clock: read flat, that reference falls on a register inside
+``u_bank0``, whose clock comes later than the top registers', and with the bank's views it falls
+on a top register. Every path across a bank port meets hold flat (+16.3 ps at FF, +40.3 ps at
+SS). Setup across the bank ports misses by 107.9 ps at SS (``u_assembly.output_valid`` of
+``u_bank2`` into the response switch).

@@ -1,0 +1,59 @@
+Third sign-off runs of the tile
+===============================
+
+Excerpts are copied from the command's output; the full logs were in ``build/signoff/``.
+
+Third whole run, on the second routed tile (stopped)
+----------------------------------------------------
+
+``signoff run signoff/tile.toml -j 12``, configuration of ``fc23e5a``, on the second routed
+tile (``runs/tile_route.rst``, section Second routed tile: flow of ``7f624db``, RTL of
+``0e93812``). It was stopped after 3 hours, when the routing check had ended two of its strips
+and DRC had reported: at the pace of those strips (30 and 70 minutes for 83 um each, while the
+ECO layout was built beside it) the check's 648 um would have run past the session, and the
+timing checks were still in their first session. It wrote no ``report.json``. The checks that
+had ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 156 s
+            note: cells inside amu_bank are not counted
+    PASS  design       14 of 14 items passed, 174 s
+    PASS  structure    7 of 7 items passed, 208 s
+            note: unread inputs that are listed: 32
+    PASS  bench        14 of 14 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 460 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 563 s
+    PASS  placement    4 of 4 items passed, 831 s
+    PASS  gatesim      20 of 20 items passed, 859 s
+    PASS  mutants      2 of 2 items passed, 907 s
+            note: control: set aside by rule, without proof, and redrawn: 107. Each changes only
+            a RAM's idle pins, unused reads or order of words, or scan mode
+    PASS  crossings    7 of 7 items passed, 2890 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: listed with a reason, and not verified: static/u_bank*.rsp_flit
+    PASS  lvs          7 of 7 items passed, 6437 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+            pins, and no device was extracted
+            note: traced to their pins, and not checked inside: amu_bank
+    PASS  grid         7 of 7 items passed, 7144 s
+    PASS  drc          3 of 3 items passed, 10580 s
+            note: the deck ran on 533 of the die's 2665 windows; --seed draws others
+            note: 575790 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Not reported: routing, power, ir, macros, parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, levels, goals, faults, record.
+
+What the run decided:
+
+- Crossings pass on a whole run: the rewritten reset bypass (design review row 24) holds.
+- DRC passes in its 533 windows, and LVS by tracing, on the second layout.
+- Routing. The router's checker found 13 markers in the first strip (0 to 83 um): end-of-line
+  keep-out on M3 (3) and M5 (6), end-of-line spacing on M5 (2) and metal spacing on M5 (2), on
+  three nets near the die's south-west corner; and 2 markers in the second (83 to 166 um):
+  minimum width on M5 over 24 by 13 nm, on two nets. The router's own count on the same layout
+  was 0. Their cause has not been read; the rest of the die was not checked.
