@@ -57,3 +57,39 @@ What the run decided:
   three nets near the die's south-west corner; and 2 markers in the second (83 to 166 um):
   minimum width on M5 over 24 by 13 nm, on two nets. The router's own count on the same layout
   was 0. Their cause has not been read; the rest of the die was not checked.
+
+Checks on the third routed tile
+-------------------------------
+
+``signoff run signoff/tile.toml -D tile_pnr=FOLDER --only equiv,rtl,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 4``,
+in its own folder, on the third routed tile (``runs/tile_route.rst``, section Third routed
+tile: flow of ``7efe286``), configuration of ``fc23e5a``. Its timing sessions took about 20
+minutes each, one at a time, beside a CI check of the tree. The lines that had come when the
+run was recorded::
+
+    PASS  equiv        6 of 6 items passed, 516 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 601 s
+            note: compared only with scan_en = 0
+
+The figures below are read from the timing sessions' own reports (``timing/MODE/CORNER/``:
+``sta.tsv``, ``max_slew.rpt``) of the sessions that had ended, before the slack and electrical
+checks judged them:
+
+===========  ===========  ===========  ===========  ============  ===========
+session      setup WNS    setup ends   hold WNS     hold ends     slew pins
+===========  ===========  ===========  ===========  ============  ===========
+func SS      -186.2       1,276        -0.25        1             1
+shift SS     met          0            -0.25        1             1
+===========  ===========  ===========  ===========  ============  ===========
+
+- Hold. The one end is ``u_ingress1.release_entry[2]`` into the scan input of
+  ``u_ingress1.g_entry[36].next_entry[4]``, at -0.25 ps, in both modes. On the second tile hold
+  missed by 27.7 ps in ``func`` (scan inputs into ``u_bank2``) and by 92.5 ps in ``shift``
+  (``rst_n`` into the first stage of the core reset synchronizer).
+- Slew. The one pin at SS is ``clkbuf_0_u_response_switch__01343_/A``, 0.388 ns against 0.32 ns,
+  the first buffer behind the response switch's clock gate ``u_gate_valid``; the second tile
+  had 128 pins over the limit at SS.
+- Ports. The session's port table gives every one of the 4,911 signal ports a buffer or an
+  inverter next to it; on the second tile 47 ports met logic.
+- Setup is as on the second tile (-186.5 ps there), since the ECO round did not aim at it.
