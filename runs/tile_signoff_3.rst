@@ -80,10 +80,15 @@ checks judged them:
 session      setup WNS    setup ends   hold WNS     hold ends     slew pins
 ===========  ===========  ===========  ===========  ============  ===========
 func SS      -186.2       1,276        -0.25        1             1
+func FF      met          0            -7.7         27            0
 shift SS     met          0            -0.25        1             1
 ===========  ===========  ===========  ===========  ============  ===========
 
-- Hold. The one end is ``u_ingress1.release_entry[2]`` into the scan input of
+- Hold at FF. 25 of the 27 ends are the request switch's crossbar registers
+  (``g_bank[*].flit``) fed from its list slots, at -7.7 ps at worst; the flow's own FF timing of
+  the same layout read hold as met (-0.0 ps), so the round's margin of -0.5 ps was too small for
+  the sign-off's FF view of these paths. On the second tile FF hold missed by 8.8 ps on 39 ends.
+- Hold at SS. The one end is ``u_ingress1.release_entry[2]`` into the scan input of
   ``u_ingress1.g_entry[36].next_entry[4]``, at -0.25 ps, in both modes. On the second tile hold
   missed by 27.7 ps in ``func`` (scan inputs into ``u_bank2``) and by 92.5 ps in ``shift``
   (``rst_n`` into the first stage of the core reset synchronizer).
