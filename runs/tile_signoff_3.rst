@@ -64,7 +64,9 @@ Checks on the third routed tile
 ``signoff run signoff/tile.toml -D tile_pnr=FOLDER --only equiv,rtl,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 4``,
 in its own folder, on the third routed tile (``runs/tile_route.rst``, section Third routed
 tile: flow of ``7efe286``), configuration of ``fc23e5a``. Its timing sessions took about 20
-minutes each, one at a time, beside a CI check of the tree. The lines that had come when the
+minutes each, one at a time, beside a CI check of the tree. The shift sessions at TT and FF had
+not ended when the session's time ran out, so the slack, electrical, clocks, corners, levels
+and goals checks, and power and ir, which come after them, did not report. The lines that had come when the
 run was recorded::
 
     PASS  equiv        6 of 6 items passed, 516 s
@@ -80,6 +82,7 @@ checks judged them:
 session      setup WNS    setup ends   hold WNS     hold ends     slew pins
 ===========  ===========  ===========  ===========  ============  ===========
 func SS      -186.2       1,276        -0.25        1             1
+func TT      +3.0         0            +2.0         0             1
 func FF      met          0            -7.7         27            0
 shift SS     met          0            -0.25        1             1
 ===========  ===========  ===========  ===========  ============  ===========
