@@ -64,8 +64,8 @@ Checks on the third routed tile
 ``signoff run signoff/tile.toml -D tile_pnr=FOLDER --only equiv,rtl,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 4``,
 in its own folder, on the third routed tile (``runs/tile_route.rst``, section Third routed
 tile: flow of ``7efe286``), configuration of ``fc23e5a``. Its timing sessions took about 20
-minutes each, one at a time, beside a CI check of the tree. The shift sessions at TT and FF had
-not ended when the session's time ran out, so the slack, electrical, clocks, corners, levels
+minutes each, one at a time, beside a CI check of the tree. The shift session at TT had not
+ended when the session's time ran out, so the slack, electrical, clocks, corners, levels
 and goals checks, and power and ir, which come after them, did not report. The lines that had come when the
 run was recorded::
 
@@ -85,12 +85,17 @@ func SS      -186.2       1,276        -0.25        1             1
 func TT      +3.0         0            +2.0         0             1
 func FF      met          0            -7.7         27            0
 shift SS     met          0            -0.25        1             1
+shift FF     met          0            -11.6        41            0
 ===========  ===========  ===========  ===========  ============  ===========
 
 - Hold at FF. 25 of the 27 ends are the request switch's crossbar registers
   (``g_bank[*].flit``) fed from its list slots, at -7.7 ps at worst; the flow's own FF timing of
   the same layout read hold as met (-0.0 ps), so the round's margin of -0.5 ps was too small for
   the sign-off's FF view of these paths. On the second tile FF hold missed by 8.8 ps on 39 ends.
+- Hold at FF in shift. 41 ends miss by up to 11.6 ps, from ``rst_n`` into the response
+  switch's registers (``sent_port``, ``sent_valid``), which the test bypass feeds straight from
+  the pin in shift mode; on the second tile they missed by 72.9 ps (57 ends). The round's shift
+  repair judged them met on the flow's FF view.
 - Hold at SS. The one end is ``u_ingress1.release_entry[2]`` into the scan input of
   ``u_ingress1.g_entry[36].next_entry[4]``, at -0.25 ps, in both modes. On the second tile hold
   missed by 27.7 ps in ``func`` (scan inputs into ``u_bank2``) and by 92.5 ps in ``shift``
