@@ -64,19 +64,39 @@ Checks on the third routed tile
 ``signoff run signoff/tile.toml -D tile_pnr=FOLDER --only equiv,rtl,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 4``,
 in its own folder, on the third routed tile (``runs/tile_route.rst``, section Third routed
 tile: flow of ``7efe286``), configuration of ``fc23e5a``. Its timing sessions took about 20
-minutes each, one at a time, beside a CI check of the tree. The shift session at TT had not
-ended when the session's time ran out, so the slack, electrical, clocks, corners, levels
-and goals checks, and power and ir, which come after them, did not report. The lines that had come when the
-run was recorded::
+minutes each, one at a time, beside a CI check of the tree. It was stopped when the session's
+time ran out, after the slack and electrical checks had reported; clocks, sdc, constrained,
+exceptions, levels, goals, power and ir had not (the rows in brackets, the pending list as it
+stood when the run began, are cut)::
 
     PASS  equiv        6 of 6 items passed, 516 s
             note: compared only with scan_en = 0
     PASS  rtl          6 of 6 items passed, 601 s
             note: compared only with scan_en = 0
+    OPEN  electrical   9 of 13 items passed, 8912 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_0_u_response_switch__01343_/A
+            0.3884 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst clkbuf_0_u_response_switch__01343_/A
+            0.3371 ns (at most 0.32)
+            fail slew/shift/SS, slew/shift/TT: as in func
+    PASS  parasitics   3 of 3 items passed, 8928 s
+    OPEN  slack        31 of 36 items passed, 8931 s
+            fail setup/func/SS: -0.18623 ns (at least 0),
+            u_response_switch.output_valid[0]$_SDFF_PP0_/QN to
+            u_response_switch.u_gate_valid.u_icg_port3/ENA; 1276 of 51491 endpoints miss,
+            by 49.08 ns in all
+            fail hold/func/SS: -0.000247 ns, u_ingress1.release_entry[2]$_SDFF_PP0_/QN to
+            u_ingress1.g_entry[36].next_entry[4]$_DFF_P_/SI; 1 of 51484 endpoints miss
+            fail hold/func/FF: -0.007748 ns, u_request_switch.g_port_lists[1].g_list[2].slot1[342]
+            to u_request_switch.g_bank[2].flit[342]; 27 of 51484 endpoints miss
+            fail hold/shift/SS: -0.000247 ns, as in func; 1 of 51462 endpoints miss
+            fail hold/shift/FF: -0.011593 ns, rst_n to u_response_switch.sent_port[3]$_SDFF_PP0_/D;
+            41 of 51462 endpoints miss
+    PASS  corners      11 of 11 items passed, 8933 s
 
-The figures below are read from the timing sessions' own reports (``timing/MODE/CORNER/``:
-``sta.tsv``, ``max_slew.rpt``) of the sessions that had ended, before the slack and electrical
-checks judged them:
+The port check of electrical passes now (47 ports met logic on the second tile), and hold at TT
+passes in both modes. The figures below are read from the timing sessions' own reports
+(``timing/MODE/CORNER/``: ``sta.tsv``, ``max_slew.rpt``):
 
 ===========  ===========  ===========  ===========  ============  ===========
 session      setup WNS    setup ends   hold WNS     hold ends     slew pins
