@@ -230,7 +230,9 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        about 70 ps after the port's 375 ps budget.
      - serious
      - None yet. Either a register between the port and the enable, or gates copied down to
-       their leaf clusters.
+       their leaf clusters. On the fourth routed tile a clock buffer half-way on the gated
+       clock of ``u_gate_valid`` took its worst enable path from -186.2 to -125.9 ps at
+       sign-off; ``rsp0_ready`` into ``u_gate_sample`` still misses by 146.4 ps.
      - tile clock tree stage (``cts_timing.txt``), ``slack`` of the tile's sign-off
    * - 26
      - The tile's clock tree reaches its registers after 0.8 to 1.0 ns at SS, and the trunks to
@@ -243,7 +245,8 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        and a tree built for balance alone (row 29). On the second routed tile the latency is
        567 to 777 ps at SS, and the banks come 20 to 66 ps after the top registers at SS and
        -8 to +21 ps at FF; setup misses by 173.0 ps. A balance on the extracted layout, by ECO,
-       is still to come.
+       is still to come. The fourth routed tile is the same here (20 to 66 ps at SS); its
+       setup miss at sign-off, 154.3 ps, is led by the paths of row 30.
      - ``make clocks-tile``, ``slack`` of the tile's sign-off, ``make flat-timing``
    * - 27
      - The tile's static drop, estimated on the first routed tile at the typical corner with
@@ -271,4 +274,21 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        registers. On the second routed tile setup at SS went from -364.6 to -173.0 ps and hold
        from -167.7 to -34.4 ps, with 26 ends missing hold in place of 3,637.
      - tile clock tree and final stages (``cts_corners.txt``, ``final_corners.txt``)
-
+   * - 30
+     - Single-cycle paths cross the tile. Read from the sign-off's timing of the third routed
+       tile and the flow's path lengths on it: the response crossbar selects each output
+       port's flit with ``bank_rsp_valid``, so ``u_bank0``'s valid (at x = 110 um) steers the
+       output registers of port 3 (x = 470 um) over 584 um after the bank's clock-to-output
+       (657 ends, -120 ps); the request switch's bank registers read the ingress SRAMs' data
+       up to 350 um away (355 ends, -121 ps); the ingress SRAM read addresses come from the
+       request switch's credit registers through 10 to 12 levels and 200 um, behind up to eight
+       hold buffers that hold repair put at the SRAM pin for the register files' 50 ps hold
+       (85 ends, -153 ps). Repair on the routed wires gains nothing on them.
+     - serious
+     - None yet (RTL frozen). Candidates: the crossbar steered by the registered grant
+       schedule (``due_valid``, ``due_port``) alone, if the protocol model shows that a granted
+       response always comes in its due cycle, or a response register beside each bank; the
+       SRAM address path split one stage earlier, with its hold buffers on the short branch
+       only. Each is an RTL change with a reason from this
+       report, and costs the tile a new layout.
+     - ``slack`` of the tile's sign-off, ``flow/tile/path_report.tcl``, ``make flat-timing``

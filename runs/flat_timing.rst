@@ -216,3 +216,25 @@ flat and views now differ by up to 39 ps at SS on ``func`` paths (hold into a ba
 flat, setup into ``u_bank1`` and ``u_bank2`` 39 ps worse flat) and by 8 to 9 ps in each
 direction at FF, against up to about 90 ps at SS on the first tile; ``shift`` setup into a bank
 is about 330 ps worse flat, the synchronizers' reset bypass as before.
+
+Fourth routed tile
+------------------
+
+``make flat-timing`` on the fourth routed tile (``runs/tile_route.rst``, flow of ``2ea3691``)
+with the same routed banks. Both FF sessions now pass; both SS sessions fail:
+
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+session     setup WNS    setup TNS    views       hold WNS     hold TNS    views
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+SS func     -183.0       -55,533.5    -160.4      -29.2        -2,204.6    +15.4
+SS shift    +4,847.7     0            +5,116.6    -26.0        -1,376.6    +15.4
+FF func     +78.3        0            +85.1       +3.9         0           +5.1
+FF shift    +5,333.0     0            +5,464.0    +4.8         0           +5.1
+==========  ===========  ===========  ==========  ===========  ==========  ===========
+
+Setup at SS fails on 1,623 ends flat, hold on 268 ends at SS ``func`` and 199 at SS ``shift``,
+led by the response outputs whose budget reference falls inside ``u_bank0`` when read flat, as
+on the third tile. No loaded net lacks parasitics. Across the banks' ports hold is met flat in
+every session (at least +23.3 ps); setup out of the banks misses at SS by up to 108.2 ps
+(``u_bank2``'s ``u_assembly.output_valid`` into the response crossbar), 4.4 ps better flat
+than with the views.

@@ -30,6 +30,10 @@ tile   signoff whole, first tile    n/a          n/a            n/a        n/a  
 tile   signoff second tile, --only  -186.5       -48,880        -92.5      n/a       n/a    25,493     tile_signoff_2.rst
 tile   signoff whole, second tile   n/a          n/a            n/a        n/a       0      n/a        tile_signoff_3.rst
 tile   eco     third, extracted     -172.8       -58,798        -0.0       1,145     0      25,979     tile_route.rst
+tile   signoff third tile, --only   -186.2       -49,080        -11.6      n/a       n/a    n/a        tile_signoff_3.rst
+tile   eco     fourth, extracted    -160.4       -58,925        +5.1       n/a       0      25,568     tile_route.rst
+tile   signoff whole, fourth tile   n/a          n/a            n/a        n/a       n/a    n/a        tile_signoff_4.rst
+tile   signoff fourth tile, --only  -154.3       -49,080        -5.1       n/a       n/a    n/a        tile_signoff_4.rst
 =====  ======  ===================  ===========  =============  =========  ========  =====  =========  ===============================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
@@ -37,4 +41,5 @@ run did not produce. The tile's sign-off rows give the DRC deck's count (the fir
 tiles' whole runs, both stopped in the routing check) and the sign-off's own slack, hold over
 both modes, and cell area (the second tile's ``--only`` runs). The tile's overflow of the first
 run counts congested gcells; that of the later runs counts tracks over the adjusted capacity,
-and the ECO row gives that of its first round's incremental global route.
+and the ECO row gives that of its first round's incremental global route. The fourth tile's
+area is the project check's standard-cell area without taps and fill.

@@ -223,3 +223,53 @@ helper refers to a register clock: read flat, that reference falls on a register
 on a top register. Every path across a bank port meets hold flat (+16.3 ps at FF, +40.3 ps at
 SS). Setup across the bank ports misses by 107.9 ps at SS (``u_assembly.output_valid`` of
 ``u_bank2`` into the response switch).
+
+Fourth routed tile: timing repair and reroute on the routed database
+====================================================================
+
+Built by ``make layout-tile`` with the flow of commit ``2ea3691``, from the third tile's routed
+database (``6_1_route``); the ECO stage ``6_2_eco`` ran again unchanged in function, and two
+stages follow it (``runs/tile_signoff_4.rst`` holds the sign-off checks that led to them):
+
+- ``6_3_timing`` (``flow/tile/timing_eco.tcl``) repairs setup, hold and limits in rounds on the
+  extracted wires with the layout tool's routed-timing repair, each round routed, extracted
+  again and undone if it loses; hold at a margin of 10 ps, because the sign-off read the fast
+  corner's hold up to 12 ps worse than the flow on the third tile. Hold in shift mode is
+  repaired again as in the ECO stage, and then the pins left over the slew limit are mended on
+  a new extraction, with a clock buffer half-way on a gated clock whose first buffer is over
+  the limit.
+- ``6_4_reroute`` (``flow/tile/reroute.tcl``) takes the wires off the 574 nets that the
+  sign-off's routing check marked on the third tile (``flow/tile/reroute_nets.txt``, written by
+  ``scripts/marker_nets.py`` from the check's first pass) and routes them again.
+
+A first try of the routed-timing repair with its electrical repair on judged 16,128 pins at or
+over the limits on its own margins (against 1 pin at sign-off) and inserted 10,811 buffers,
+which took the wires off 21,735 nets; it was stopped, and the stage leaves that repair out.
+
+=======================  ===========  ===========  ===========  ===========  =============
+point (flow, extracted)  setup WNS    setup TNS    hold SS      hold FF      ends
+=======================  ===========  ===========  ===========  ===========  =============
+third tile, final        -172.8       -58,798      +3.4         -0.0         1,691 s, 1 h
+after the rounds         -172.7       -62,847      +15.5        +5.2         1,771 s, 0 h
+shift, before repair     -172.7       -62,509      +9.3         -0.3         1 h
+after the limits round   -159.4       -58,797      +15.4        +5.2         1,693 s, 0 h
+final (after reroute)    -160.4       -58,925      +15.4        +5.1         1,701 s, 0 h
+=======================  ===========  ===========  ===========  ===========  =============
+
+- Setup. The rounds gained nothing on setup: the first was undone (most of its cells did not
+  route), and the repairs of the fifth changed nothing; the kept rounds added 580 hold buffers,
+  and the shift and limits rounds 12 more. The clock buffer half-way on the response switch's
+  gated clock ``u_gate_valid`` brought that branch's first buffer (0.390 ns of input slew at SS
+  in the flow's report before) within the limit, and setup from -172.7 to -159.4 ps, since the
+  worst path is launched from that branch.
+- Hold. The flow reads +5.1 ps at FF and +15.4 ps at SS in function; shift repair took FF hold
+  from -0.3 to +5.2 ps.
+- Slew. The flow's final report names one pin over the limit at SS, the input of a hold buffer
+  at 321.05 ps against 320 ps (``hold448604/A``), which the reroute left; the limits round had
+  left none.
+- Routing. 574 nets rerouted with no router violation (734 s). The stage took 756 s and added
+  594 cells; the reroute 734 s, both on eight threads.
+
+The tree reaches the registers after 567 to 739 ps at SS (``make clocks-tile``); the banks come
+20 to 66 ps after the top registers at SS, as on the third tile. Picture of the fourth tile:
+pictures/tile_routed.png.
