@@ -98,6 +98,10 @@ The pending rows in brackets (the list as it stood when the runs began) are cut:
             8 of 51462 endpoints miss, by 0.007828 ns in all
     PASS  corners      11 of 11 items passed, 8144 s
 
+The second run was stopped when the session's time ran out: after the timing sessions it ran
+``timing/func/SS/audit.tcl`` on one core for over 30 minutes, and clocks, sdc, constrained,
+exceptions, levels, goals, power and ir had not reported.
+
 Both failures of routing and electrical are only the pending rows that they make stale; the rows
 are removed. The routing check's first pass found 640 markers at a tile of 17 um (end-of-line
 keep-out 362, end-of-line spacing 79, metal spacing 89, corner spacing 44, minimum width 66), its
