@@ -240,7 +240,9 @@ stages follow it (``runs/tile_signoff_4.rst`` holds the sign-off checks that led
   the limit.
 - ``6_4_reroute`` (``flow/tile/reroute.tcl``) takes the wires off the 574 nets that the
   sign-off's routing check marked on the third tile (``flow/tile/reroute_nets.txt``, written by
-  ``scripts/marker_nets.py`` from the check's first pass) and routes them again.
+  ``scripts/marker_nets.py`` from the check's first pass) and routes them again. On the fourth
+  tile the check kept none of its first pass's markers, so this stage may be needless; it stays
+  until a layout without it has been checked.
 
 A first try of the routed-timing repair with its electrical repair on judged 16,128 pins at or
 over the limits on its own margins (against 1 pin at sign-off) and inserted 10,811 buffers,

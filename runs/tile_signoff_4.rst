@@ -4,8 +4,8 @@ Fourth sign-off runs of the tile
 Excerpts are copied from the command's output and its reports; the full logs were in
 ``build/signoff/`` and in the runs' own folders.
 
-Routing check on the third routed tile (stopped in its third pass)
-------------------------------------------------------------------
+Routing check on the third routed tile (stopped after its second pass)
+----------------------------------------------------------------------
 
 ``signoff run signoff/tile.toml --only routing -j 4``, in its own folder, configuration of
 ``53ccec2``, on the third routed tile (``runs/tile_route.rst``, section Third routed tile: flow
@@ -27,19 +27,18 @@ second (21.3 um)       369       end-of-line keep-out 193, end-of-line spacing 4
 =====================  ========  =============================================================
 
 The first pass's markers lie on 574 signal nets, most on M2 (517) and M3 (192), then M5 (197),
-M6 (112), M4 (65), M1 (38) and M7 (10), and most in the strips between 166 and 481 um (1,104 of them), where
-the switches and the ingress queues stand; the strips of the die's west and east edges held 13
-and 1. The router counted no violation on this layout. The first two strips had also held 15
-markers on the second tile, which had no ECO stage, so the markers come from the main detailed
-route and not only from the ECO's routing.
+M6 (112), M4 (65), M1 (38) and M7 (10), and 1,104 of them in the strips between 166 and 481 um,
+where the switches and the ingress queues stand; the strips of the die's west and east edges
+held 13 and 1. The router counted no violation on this layout. The first two strips had also
+held 15 markers on the second tile, which had no ECO stage. The run ended before it compared
+its passes, so it is not known how many of these markers the check would have kept.
 
 What the run decided: the nets marked in the first pass are routed afresh by a new stage
-(``6_4_reroute``, ``runs/tile_route.rst``, Fourth routed tile). The same router then wrote the
-new wires: run over two of the densest strips of the fourth tile's DEF (x from 293.5 to 323.4 um
-and from 354.0 to 390.7 um), the router's checker of OpenROAD found 97 and 111 markers at a tile
-of 17 um, where the third tile held 181 and 200 in the same strips. The router that the flow
-uses passes wires that this checker marks, mostly end-of-line keep-out on M2 and M3; its cause
-has not been found.
+(``6_4_reroute``, ``runs/tile_route.rst``, Fourth routed tile). Run over two of the densest
+strips of the fourth tile's DEF (x from 293.5 to 323.4 um and from 354.0 to 390.7 um) as a
+diagnostic, OpenROAD's router checker found 97 and 111 markers at a tile of 17 um, where the
+third tile held 181 and 200 in the same strips. Markers at one tile size include false ones at
+the tiles' edges; on the fourth tile the sign-off's check kept none (below).
 
 Fourth whole run, on the fourth routed tile (stopped)
 -----------------------------------------------------
