@@ -15,33 +15,33 @@ Packet formats
 
 A request flit is 352 bits, a 32-bit header and four 80-bit elements.
 
-======================  ==========  ================================================
-field                   bits        meaning
-======================  ==========  ================================================
-opcode                  [3:0]       0 fetch-add 64, 1 unsigned min 64, 2 compare-swap 32,
-                                    3 to 15 undefined
-mask                    [7:4]       element e is present when mask[e] is set
-bank                    [9:8]       bank that owns every address of the packet
-tag                     [25:10]     returned unchanged in the response
-reserved                [31:26]     ignored
+======================  ==============  ================================================
+field                   bits            meaning
+======================  ==============  ================================================
+opcode                  [3:0]           0 fetch-add 64, 1 unsigned min 64, 2 compare-swap 32,
+                                        3 to 15 undefined
+mask                    [7:4]           element e is present when mask[e] is set
+bank                    [9:8]           bank that owns every address of the packet
+tag                     [25:10]         returned unchanged in the response
+reserved                [31:26]         ignored
 element e address       [32+80e +: 16]  lane = address[2:0], word = address[9:3],
-                                    address[15:10] ignored
+                                        address[15:10] ignored
 element e operand       [48+80e +: 64]
-======================  ==========  ================================================
+======================  ==============  ================================================
 
 A response flit is 288 bits, a 32-bit header and four 64-bit results.
 
-======================  ==========  ================================================
-field                   bits        meaning
-======================  ==========  ================================================
-tag                     [15:0]      the request's tag
-mask                    [19:16]     the request's mask
-unchanged               [23:20]     spare, reads 0 in the base revision
-error                   [24]        spare, reads 0 in the base revision
-reserved                [31:25]     reads 0
+======================  ==============  ================================================
+field                   bits            meaning
+======================  ==============  ================================================
+tag                     [15:0]          the request's tag
+mask                    [19:16]         the request's mask
+unchanged               [23:20]         spare, reads 0 in the base revision
+error                   [24]            spare, reads 0 in the base revision
+reserved                [31:25]         reads 0
 result e                [32+64e +: 64]  the word's value before element e's operation,
-                                    0 where mask[e] is clear
-======================  ==========  ================================================
+                                        0 where mask[e] is clear
+======================  ==============  ================================================
 
 Operations
 ----------
@@ -196,19 +196,19 @@ high, except for reads of core-domain registers, which wait for the snapshot des
 register, and for any access to a core-domain register while the core domain is in reset. Read
 data is 0 when ``apb_pslverr`` is high.
 
-===========  ===============  ======  =========  ===========================================
-offset       name             access  domain     contents
-===========  ===============  ======  =========  ===========================================
-0x000        ``ID``           RO      pclk       0x414D_5501
-0x004        ``CONFIG``       RW      clk        [0] count_enable (reset 1), [1] clear_counters
-                                                 (write 1, reads 0), [31:2] reserved, read 0
-0x008        ``STATUS``       RO      clk        [0] banks_ready (all four banks out of reset),
-                                                 [1] reserved for the error flag, reads 0,
-                                                 [31:2] read 0
-0x010+4p     ``REQ_COUNT<p>`` RO      clk        packets accepted on request port p
-0x020+4q     ``RSP_COUNT<q>`` RO      clk        responses sent on response port q
-0x030+4b     ``BANK_COUNT<b>`` RO     clk        packets sent to bank b
-===========  ===============  ======  =========  ===========================================
+===========  =================  ======  =========  ===========================================
+offset       name               access  domain     contents
+===========  =================  ======  =========  ===========================================
+0x000        ``ID``             RO      pclk       0x414D_5501
+0x004        ``CONFIG``         RW      clk        [0] count_enable (reset 1), [1] clear_counters
+                                                   (write 1, reads 0), [31:2] reserved, read 0
+0x008        ``STATUS``         RO      clk        [0] banks_ready (all four banks out of reset),
+                                                   [1] reserved for the error flag, reads 0,
+                                                   [31:2] read 0
+0x010+4p     ``REQ_COUNT<p>``   RO      clk        packets accepted on request port p
+0x020+4q     ``RSP_COUNT<q>``   RO      clk        responses sent on response port q
+0x030+4b     ``BANK_COUNT<b>``  RO      clk        packets sent to bank b
+===========  =================  ======  =========  ===========================================
 
 - Counters are 32 bits, wrap at 2^32, count while ``count_enable`` is set, and clear on the core
   reset and when ``clear_counters`` is written with 1.

@@ -20,16 +20,16 @@ bank takes its oldest packet from its own head registers.
 
 Attempts with kept hierarchy (WNS and TNS at SS after placement, ideal clocks):
 
-=====  ==========================================================  ==============  =========
-run    fences                                                      WNS / TNS (ps)  overflow
-=====  ==========================================================  ==============  =========
+=====  ==========================================================  ===============  =========
+run    fences                                                      WNS / TNS (ps)   overflow
+=====  ==========================================================  ===============  =========
 a1     one fence a unit, each ingress in its port's column         -1,959 / -11.6M  not run
-a2     ingress queue control in a full-width switch strip          -936 / -6.6M    not run
-a3     one central control fence for both switches and the         -157 / -138k    304,529
+a2     ingress queue control in a full-width switch strip          -936 / -6.6M     not run
+a3     one central control fence for both switches and the         -157 / -138k     304,529
        ingress control, 45% full
-a4     a3 with the SRAM pairs packed toward the middle             -155 / -69k     276,621
-a5     a4 with the ports' single-bit output flops fenced by pins   -181 / -234k    286,250
-=====  ==========================================================  ==============  =========
+a4     a3 with the SRAM pairs packed toward the middle             -155 / -69k      276,621
+a5     a4 with the ports' single-bit output flops fenced by pins   -181 / -234k     286,250
+=====  ==========================================================  ===============  =========
 
 a4 is kept. Per-port columns failed because the loop of queue control, the four oldest-first
 selectors and the head and next register loads crossed the tile up to three times in one
@@ -61,16 +61,16 @@ the response match from registers (AMU tile design review, row 22), and the floo
 ``6610125`` takes a north band of 165 um at 1.6:1 (die 647.952 x 404.970 um, edge margins of
 44.1 um). Synthesis gives 73,639 cells and 23,998 flops. After placement:
 
-=======================  ================  ================
+=======================  =================  ================
 figure                   SRAMs packed (a4)  pipelined RTL
-=======================  ================  ================
-setup WNS / TNS at SS    -155.2 / -69,243  +12.1 / 0 ps
-failing endpoints        2,428             0
-hold WNS at SS, ideal    -11.2             -11.2 ps
-north band cells         26.8%             17.5%
-control fence            56.5%             50.2%
-SLVT share of cells      22.2%             26.6%
-=======================  ================  ================
+=======================  =================  ================
+setup WNS / TNS at SS    -155.2 / -69,243   +12.1 / 0 ps
+failing endpoints        2,428              0
+hold WNS at SS, ideal    -11.2              -11.2 ps
+north band cells         26.8%              17.5%
+control fence            56.5%              50.2%
+SLVT share of cells      22.2%              26.6%
+=======================  =================  ================
 
 The worst paths left run from a bank's ``rsp_valid`` pin into the response crossbar register
 (+12.1 ps, 19 levels) and through the ingress list update (+13.1 ps, 14 levels), and the
