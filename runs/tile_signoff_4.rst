@@ -98,7 +98,7 @@ The pending rows in brackets (the list as it stood when the runs began) are cut:
     PASS  corners      11 of 11 items passed, 8144 s
 
 The second run was stopped when the session's time ran out: after the timing sessions it ran
-``timing/func/SS/audit.tcl`` on one core for over 30 minutes, and clocks, sdc, constrained,
+``timing/func/SS/audit.tcl`` on one core for 54 minutes without ending, and clocks, sdc, constrained,
 exceptions, levels, goals, power and ir had not reported.
 
 Both failures of routing and electrical are only the pending rows that they make stale; the rows
