@@ -160,24 +160,7 @@ eco_unlock $locked
 lappend lines "cells_added [expr {[eco_cell_count] - $cells_before}]"
 
 # PLACEMENT AND ROUTING OF THE EDITS
-proc eco_route {tag} {
-  global reports
-  join_fences
-  file delete $reports/eco_${tag}_drc.rpt
-  set lines {}
-  dict for {key value} [eco_session_route M2 M7 $reports/eco_${tag}_drc.rpt] {
-    lappend lines "${tag}_route_$key $value"
-  }
-  check_placement -verbose
-  lassign [route_report_markers $reports/eco_${tag}_drc.rpt] markers nets
-  lappend lines "${tag}_first_call_violations $markers"
-  lassign [route_nets_again $markers $nets $reports/eco_${tag}_again 2] markers round_lines
-  lappend lines {*}$round_lines
-  lappend lines "${tag}_router_violations $markers"
-  global_connect
-  return $lines
-}
-lappend lines {*}[eco_route round1]
+lappend lines {*}[eco_route $reports/eco_round1 round1]
 
 # SECOND ROUND
 # The first round's repeaters leave a few pins over the limit (19 of 155 at SS on the second
@@ -194,7 +177,7 @@ foreach line [eco_fix_slew $reports/eco_round1_design_rules.txt BUFx6f_ASAP7_75t
 set locked [eco_lock_standing]
 eco_hold_repair -0.5 2
 eco_unlock $locked
-lappend lines {*}[eco_route round2]
+lappend lines {*}[eco_route $reports/eco_round2 round2]
 lappend lines "cells_added_in_all [expr {[eco_cell_count] - $cells_before}]"
 
 lappend lines "stage_seconds [expr {[clock seconds] - $stage_start}]"

@@ -18,6 +18,26 @@ proc eco_unlock {locked} {
   }
 }
 
+# PLACEMENT AND ROUTING OF THE EDITS
+# The router's report goes to prefix_drc.rpt, and the nets of leftover violations are routed
+# again in up to two calls. Returns report lines, each beginning with tag.
+proc eco_route {prefix tag} {
+  join_fences
+  file delete ${prefix}_drc.rpt
+  set lines {}
+  dict for {key value} [eco_session_route M2 M7 ${prefix}_drc.rpt] {
+    lappend lines "${tag}_route_$key $value"
+  }
+  check_placement -verbose
+  lassign [route_report_markers ${prefix}_drc.rpt] markers nets
+  lappend lines "${tag}_first_call_violations $markers"
+  lassign [route_nets_again $markers $nets ${prefix}_again 2] markers round_lines
+  lappend lines {*}$round_lines
+  lappend lines "${tag}_router_violations $markers"
+  global_connect
+  return $lines
+}
+
 # ELECTRICAL REPAIR FROM AN EXTRACTED REPORT
 # Long wires from weak drivers get a repeater half-way between the driver and each load over
 # the limit, nets with many loads get one buffer for each group of loads that lie together, and

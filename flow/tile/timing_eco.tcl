@@ -22,9 +22,13 @@ set stage_start [clock seconds]
 set lines {}
 set rules $platform/rcx_patterns.rules
 
-# Margins in ps. Setup repair aims at zero; the fast corner's hold aims above it.
+# Margins in ps. Setup repair aims at zero; the fast corner's hold aims above it. In shift
+# mode the sign-off read the reset port's hold 10 ps worse than this stage did on the fourth
+# tile (-5.1 ps against +5.1 ps into u_reset_sync.stage1), since a session with both corners
+# loaded takes a later budget reference for the port, so shift mode gets 10 ps more.
 set setup_margin_ps 0
 set hold_margin_ps 10
+set shift_hold_margin_ps 20
 
 flow_extract $rules $results/timing_eco_before.spef {ss ff}
 flow_report_corners $reports/timing_eco_before.txt {ss ff}
@@ -52,17 +56,9 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
 flow_report_corners $reports/timing_eco_shift_before.txt {ss ff}
 set locked [eco_lock_standing]
-eco_hold_repair $hold_margin_ps 2
+eco_hold_repair $shift_hold_margin_ps 2
 eco_unlock $locked
-join_fences
-file delete $reports/timing_eco_shift_drc.rpt
-dict for {key value} [eco_session_route M2 M7 $reports/timing_eco_shift_drc.rpt] {
-  lappend lines "shift_route_$key $value"
-}
-lassign [route_report_markers $reports/timing_eco_shift_drc.rpt] markers nets
-lassign [route_nets_again $markers $nets $reports/timing_eco_shift_again 2] markers round_lines
-lappend lines {*}$round_lines
-lappend lines "shift_router_violations $markers"
+lappend lines {*}[eco_route $reports/timing_eco_shift shift]
 flow_report_corners $reports/timing_eco_shift.txt {ss ff}
 unset_input_delay -min -clock clk [get_ports rst_n]
 unset_input_delay -min -clock pclk [get_ports presetn]
@@ -82,15 +78,7 @@ lappend lines {*}[eco_fix_slew $reports/timing_eco_shift_design_rules.txt BUFx6f
 set locked [eco_lock_standing]
 eco_hold_repair $hold_margin_ps 2
 eco_unlock $locked
-join_fences
-file delete $reports/timing_eco_limits_drc.rpt
-dict for {key value} [eco_session_route M2 M7 $reports/timing_eco_limits_drc.rpt] {
-  lappend lines "limits_route_$key $value"
-}
-lassign [route_report_markers $reports/timing_eco_limits_drc.rpt] markers nets
-lassign [route_nets_again $markers $nets $reports/timing_eco_limits_again 2] markers round_lines
-lappend lines {*}$round_lines
-lappend lines "limits_router_violations $markers"
+lappend lines {*}[eco_route $reports/timing_eco_limits limits]
 flow_extract $rules $results/timing_eco_after.spef {ss ff}
 flow_report_corners $reports/timing_eco_after.txt {ss ff}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_eco_design_rules.txt
