@@ -17,9 +17,15 @@ set lines [list "second_call_violations $markers"]
 
 # NETS ROUTED AFRESH
 # A few shorts can outlast the second call in the SRAM row of port 2 (3 in one trial, between
-# wires of signal nets on M5 to M7). The nets in them are routed again, at most twice.
-lassign [route_nets_again $markers $nets $reports/route_again 2] markers round_lines
-lappend lines {*}$round_lines
+# wires of signal nets on M5 to M7). The nets in them are routed again, at most twice. With
+# hundreds left the router rests and only counts, so taking wires off would leave them open:
+# a trial with 2,013 left went to 22,377 in two such rounds.
+if {$markers <= 300} {
+  lassign [route_nets_again $markers $nets $reports/route_again 2] markers round_lines
+  lappend lines {*}$round_lines
+} else {
+  lappend lines "nets_not_routed_again $markers"
+}
 global_connect
 
 lappend lines "router_violations $markers"
