@@ -246,7 +246,8 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        567 to 777 ps at SS, and the banks come 20 to 66 ps after the top registers at SS and
        -8 to +21 ps at FF; setup misses by 173.0 ps. A balance on the extracted layout, by ECO,
        is still to come. The fourth routed tile is the same here (20 to 66 ps at SS); its
-       setup miss at sign-off, 154.3 ps, is led by the paths of row 30.
+       setup miss at sign-off, 154.3 ps, is led by the paths of row 30. From the fifth layout
+       on, the tree has buffers every 100 um (row 31).
      - ``make clocks-tile``, ``slack`` of the tile's sign-off, ``make flat-timing``
    * - 27
      - The tile's static drop, estimated on the first routed tile at the typical corner with
@@ -285,10 +286,26 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        hold buffers that hold repair put at the SRAM pin for the register files' 50 ps hold
        (85 ends, -153 ps). Repair on the routed wires gains nothing on them.
      - serious
-     - None yet (RTL frozen). Candidates: the crossbar steered by the registered grant
-       schedule (``due_valid``, ``due_port``) alone, if the protocol model shows that a granted
-       response always comes in its due cycle, or a response register beside each bank; the
-       SRAM address path split one stage earlier, with its hold buffers on the short branch
-       only. Each is an RTL change with a reason from this
-       report, and costs the tile a new layout.
+     - In part, by an RTL change with this report as its reason. The response crossbar and
+       its output valid are steered by the registered grant schedule (``due_valid``,
+       ``due_port``) alone, since a bank answers each grant exactly two cycles later, and the
+       response switch's port samples run ungated (fifth routed tile, ``runs/tile_route.rst``).
+       The request path is still open. A trial that chose each refill read from the ingress's
+       own registers and loaded the crossbar registers from the head registers only (acceptance
+       91%, latency 15 cycles) reached -103.2 ps at global route, against -172.9 ps for the
+       fifth tile, but its detailed route left 2,013 violations at the pass columns of the
+       north band, so it is not part of this revision.
      - ``slack`` of the tile's sign-off, ``flow/tile/path_report.tcl``, ``make flat-timing``
+   * - 31
+     - On the placement of a changed netlist the tree builder put its root 510 um from the clock
+       port, and the balance of gated branches, aimed at the median register, left about 5,000
+       gated registers (the ingress link registers and the crossbar registers) 150 ps after the
+       rest. Hold repair at the tree stage then stopped at its buffer limit (RSZ-0060) with
+       9,755 ends open, so the earlier tree had met hold by a margin that any RTL change could
+       take away.
+     - serious
+     - Tree buffers every 100 um, a chain of buffers from the port to the root, and the balance
+       aimed at the 85th percentile of the register arrivals. On the fifth layout the registers
+       come within 776 to 909 ps after the balance, and 30,034 hold buffers (27,614 of them after
+       the setup repair) meet hold at the tree stage.
+     - tile clock tree stage (``cts_balance.txt``, ``cts_corners.txt``)
