@@ -25,13 +25,18 @@ module amu_response_switch (
   integer n;
 
   // RESPONSE CREDIT INPUTS
-  // The port samples run on the free clock. A gate enabled from the ports would have to be
-  // decided about 300 ps before the registers' own clock edge, which the port budgets leave
-  // no room for.
   reg  [3:0] credit_sample;
   reg  [3:0] ready_seen;
+  wire       sample_clk;
 
-  always @(posedge clk) begin
+  amu_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (reset | (|rsp_credit) | (|credit_sample) | (|(rsp_ready ^ ready_seen))),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
     if (reset) begin
       credit_sample <= 4'b0000;
       ready_seen <= 4'b0000;
@@ -238,7 +243,7 @@ module amu_response_switch (
 
   amu_clock_gate u_gate_valid (
     .clk         (clk),
-    .enable      (reset | (|due_valid) | (|output_valid)),
+    .enable      (reset | (|bank_rsp_valid) | (|output_valid)),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
@@ -250,14 +255,10 @@ module amu_response_switch (
       output_valid <= arriving;
   end
 
-  // The response crossbar is steered by the recorded grant alone, which gives each port at
-  // most one bank in a cycle. A bank answers a grant exactly two cycles later, so its own
-  // valid and port fields are not needed, and they would otherwise steer every output
-  // register of the row across the tile in the cycle that they arrive.
-  wire [3:0] bank_rsp_valid_unused;
+  // The response crossbar is steered by the recorded grant, which gives each port at most one
+  // bank in a cycle. The bank's own port field is not needed.
   wire [7:0] bank_rsp_port_unused;
 
-  assign bank_rsp_valid_unused = bank_rsp_valid;
   assign bank_rsp_port_unused = bank_rsp_port;
 
   generate
@@ -269,7 +270,7 @@ module amu_response_switch (
       wire         data_clk;
 
       for (b = 0; b < 4; b = b + 1) begin : g_bank
-        assign from_bank[b] = due_valid[b] & (due_port[2*b +: 2] == PORT);
+        assign from_bank[b] = bank_rsp_valid[b] & due_valid[b] & (due_port[2*b +: 2] == PORT);
       end
 
       assign arriving[q] = |from_bank;

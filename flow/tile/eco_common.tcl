@@ -31,8 +31,13 @@ proc eco_route {prefix tag} {
   check_placement -verbose
   lassign [route_report_markers ${prefix}_drc.rpt] markers nets
   lappend lines "${tag}_first_call_violations $markers"
-  lassign [route_nets_again $markers $nets ${prefix}_again 2] markers round_lines
-  lappend lines {*}$round_lines
+
+  # With hundreds of violations left the router rests, and nets whose wires are taken off stay
+  # open (a trial went from 25,242 to 147,702), so only a few are routed afresh.
+  if {$markers <= 300} {
+    lassign [route_nets_again $markers $nets ${prefix}_again 2] markers round_lines
+    lappend lines {*}$round_lines
+  }
   lappend lines "${tag}_router_violations $markers"
   global_connect
   return $lines
