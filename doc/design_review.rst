@@ -286,15 +286,15 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        hold buffers that hold repair put at the SRAM pin for the register files' 50 ps hold
        (85 ends, -153 ps). Repair on the routed wires gains nothing on them.
      - serious
-     - In part, by an RTL change with this report as its reason. The response crossbar and
-       its output valid are steered by the registered grant schedule (``due_valid``,
-       ``due_port``) alone, since a bank answers each grant exactly two cycles later, and the
-       response switch's port samples run ungated (fifth routed tile, ``runs/tile_route.rst``).
-       The request path is still open. A trial that chose each refill read from the ingress's
-       own registers and loaded the crossbar registers from the head registers only (acceptance
-       91%, latency 15 cycles) reached -103.2 ps at global route, against -172.9 ps for the
-       fifth tile, but its detailed route left 2,013 violations at the pass columns of the
-       north band, so it is not part of this revision.
+     - None kept yet. Two RTL changes with this report as their reason were laid out with the
+       tree of row 31 (``runs/tile_route.rst``, Fifth layout). The response crossbar steered by
+       the registered grant schedule alone reached -172.9 ps (TNS -154,063 ps) at global route,
+       where the frozen RTL on the same flow reaches -168.2 ps (TNS -42,940 ps), and its ECO
+       stage did not route, so it was taken back. With it, a request path that chose each
+       refill read from the ingress's own registers and loaded the crossbar registers from the
+       head registers only (acceptance 91%, latency 15 cycles) reached -103.2 ps (TNS -32,003
+       ps), but its detailed route left 2,013 violations at the pass columns of the north band.
+       That one needs room at the pass columns before it can be taken.
      - ``slack`` of the tile's sign-off, ``flow/tile/path_report.tcl``, ``make flat-timing``
    * - 31
      - On the placement of a changed netlist the tree builder put its root 510 um from the clock
@@ -304,8 +304,10 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        9,755 ends open, so the earlier tree had met hold by a margin that any RTL change could
        take away.
      - serious
-     - Tree buffers every 100 um, a chain of buffers from the port to the root, and the balance
-       aimed at the 85th percentile of the register arrivals. On the fifth layout the registers
-       come within 776 to 909 ps after the balance, and 30,034 hold buffers (27,614 of them after
-       the setup repair) meet hold at the tree stage.
+     - Tree buffers every 100 um, a chain of buffers from the port to the root where it stands
+       far from the port, and the balance aimed at the 85th percentile of the register arrivals.
+       The changed netlist then came within 776 to 909 ps after the balance, and 30,034 hold
+       buffers met hold at the tree stage. On the frozen RTL (fifth layout) the registers come
+       within 576 to 682 ps, 17,141 hold buffers meet hold, and setup at SS after the tree
+       stage is -60.6 ps, against -138.1 ps for the earlier tree.
      - tile clock tree stage (``cts_balance.txt``, ``cts_corners.txt``)
