@@ -275,3 +275,78 @@ final (after reroute)    -160.4       -58,925      +15.4        +5.1         1,7
 The tree reaches the registers after 567 to 739 ps at SS (``make clocks-tile``); the banks come
 20 to 66 ps after the top registers at SS, as on the third tile. Picture of the fourth tile:
 pictures/tile_routed.png.
+
+Fifth layout: a tree that holds on a changed netlist
+====================================================
+
+Two RTL changes were laid out first, each from synthesis with ``make global-route-tile`` and on
+to detailed routing, in build folders of their own; the design review's row 30 gives their
+reasons.
+
+Response crossbar steered by the grant record (``a9131a3``)
+-----------------------------------------------------------
+
+Synthesis gave 73,584 cells, and placement -8.6 ps (3 ends) with ideal clocks, the worst a
+bank's flit across the tile into port 0's output register. The tree stage of the flow as it
+stood then failed:
+
+=====================================  ====================  ==========================  =========
+tree stage                             registers at SS (ps)  hold repair                 outcome
+=====================================  ====================  ==========================  =========
+as before (60 um, median balance)      907 to 1,119 (tree)   47,487 buffers, 9,755 ends  RSZ-0060
+root chain added                       same                  9,662 ends left             RSZ-0060
+buffers every 100 um                   624 to 836            46,593 buffers, 8,317 ends  RSZ-0060
+and balance at the 85th percentile     776 to 909            30,034 buffers              met
+=====================================  ====================  ==========================  =========
+
+The tree builder had put its root 510 um from the clock port (a slew of 729 ps on the port's
+wire), with one branch running down the middle channel to the south band's pass and APB
+registers and back. With buffers every 100 um the root stands 243 um from the port. The balance
+then left 5,300 gated registers (the ingress link registers, 1,024 a port, and the crossbar
+registers) 150 ps after the median that it aimed at, since it can only delay branches; hold
+repair met the scan and data paths into them with a buffer each 10 to 20 ps and ran out.
+Raising the late gates several levels at once put 275 clock gates on the tree's upper nets and
+took the latency to 3.7 ns, so it was dropped. Aimed at the 85th percentile, the balance
+delayed two upper branches and brought the registers within 133 ps.
+
+At global route this netlist reached -172.9 ps (TNS -154,063 ps, 2,675 ends) and hold -4.7 ps
+at FF. The detailed route left 161 violations and its second call none; the ECO stage's
+incremental global route then overflowed by 19,380 on 5,298 nets, its detailed route stopped
+at 25,242 violations, and its two rounds of taking the marked nets' wires off, while the router
+rested, left 147,702. The run was stopped, and the change taken back (``6f69c66``).
+
+With the request path from registers
+------------------------------------
+
+A second trial added a request path that chose each refill read from the ingress's own
+registers and loaded the crossbar registers from the head registers only (64,941 cells). It
+reached +28.4 ps at placement, -37.9 ps after the tree (18,704 hold buffers) and -103.2 ps (TNS
+-32,003 ps, 1,423 ends) at global route. Its detailed route left 1,782 violations after twelve
+iterations and 2,013 after the second call, and the router rested; the rounds of rerouting then
+took the count to 22,377. Most lay at the pass columns of the north band near x = 431 and 207
+um, y = 350 to 380 um, on horizontal layers crossed by repeaters of the response flits, where
+the global route had asked for up to 143% of what detailed routing can fill. The trial is not
+part of this revision: it needs room at the pass columns first.
+
+Both stages that take the wires off marked nets now do so only with at most 300 violations
+left.
+
+Frozen RTL on the new tree
+--------------------------
+
+The RTL of ``0e93812`` with the flow of this section, from synthesis (the placement is the
+second tile's):
+
+==============================  ===========  ===========  ===========  ===========  ==========
+point (flow)                    setup WNS    setup TNS    hold SS      hold FF      ends
+==============================  ===========  ===========  ===========  ===========  ==========
+second tile, tree               -138.1       -30,197      n/a          +2.0         n/a
+fifth, tree                     -60.6        -8,979       +4.5         +1.7         n/a
+second tile, global route       -208.0       -89,433      n/a          -6.8         n/a
+fifth, global route             -168.2       -42,940      +3.4         -7.2         1,420 s, 4 h
+==============================  ===========  ===========  ===========  ===========  ==========
+
+The tree stage put the registers within 576 to 682 ps after the balance (the root stood near the
+port, so no chain was needed) and added 17,141 hold buffers. At global route 3,599 gcell edges
+exceed the adjusted capacity by 3,867 tracks, all with free tracks, against 6,208 on the second
+tile; the SLVT share is 30.5%.
