@@ -165,34 +165,6 @@ proc clock_bank_chain {name net iterm count buffer_cell x0 y0 x1 y1 lane} {
   return [list $cells $nets]
 }
 
-# port: clock port; spacing: um between buffers. The tree builder puts its root buffer where
-# the tree's first level wants it, which can lie 500 um from the port, and the port's wire then
-# reaches it with a slew of 700 ps. A chain of buffers every spacing um runs from the port,
-# along the middle channel and then across, to the root's input. Returns the chain's length.
-proc clock_root_chain {port spacing buffer_cell} {
-  set block [ord::get_db_block]
-  set units [expr {double([$block getDbUnitsPerMicron])}]
-  set port_term [$block findBTerm $port]
-  set port_net [$port_term getNet]
-  set loads [$port_net getITerms]
-  if {[llength $loads] != 1} {
-    error "the net of $port has [llength $loads] pins where the tree's root alone was expected"
-  }
-  set iterm [lindex $loads 0]
-  set box [[lindex [$port_term getBPins] 0] getBBox]
-  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [clock_iterm_centre $iterm] x1 y1
-  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $units}]
-  set count [expr {int(ceil($length / $spacing))}]
-  if {$count < 2} {
-    return 0
-  }
-  $iterm disconnect
-  clock_bank_chain "clock_root" $port_net $iterm $count $buffer_cell $x0 $y0 $x1 $y1 $y1
-  return [expr {round($length)}]
-}
-
 proc clock_remove_chain {chain iterm} {
   lassign $chain cells nets
   $iterm disconnect

@@ -112,11 +112,8 @@ proc clock_balance_branches {port tolerance stage passes buffer_cell {wires plac
       }
     }
     set times [lsort -real $times]
-    # The target lies near the late end, at the 85th percentile, since branches can only be
-    # delayed. At the median, a late group of 5,000 gated registers (the ingress links and the
-    # crossbar registers) stayed 150 ps behind, and hold repair ran out of buffers.
     if {$pass == 0} {
-      set target [lindex $times [expr {int([llength $times] * 0.85)}]]
+      set target [lindex $times [expr {[llength $times] / 2}]]
     }
     set spread [expr {[lindex $times end] - [lindex $times 0]}]
 

@@ -35,12 +35,8 @@ set bank_pins [clock_detach_banks]
 # route's repair from -277.9 to -191.3 ps, with hold at FF from -115.5 to -4.1 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -distance_between_buffers 100 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -distance_between_buffers 60 \
   -no_timing -clone_clock_gates
-
-# ROOT CHAIN
-set root_chain_um [clock_root_chain clk 60.0 BUFx16f_ASAP7_75t_L]
-puts "root chain over $root_chain_um um"
 join_fences
 detailed_placement
 
@@ -97,7 +93,6 @@ flow_report_corners $reports/cts_corners.txt {ss ff}
 flow_report_timing $reports/cts_timing.txt 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_design_rules.txt
 set record [open $reports/cts_balance.txt w]
-puts $record "root chain over $root_chain_um um"
 puts $record "clock gates copied"
 puts $record [join $split_lines \n]
 puts $record "gated groups and free registers"
