@@ -246,8 +246,7 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        567 to 777 ps at SS, and the banks come 20 to 66 ps after the top registers at SS and
        -8 to +21 ps at FF; setup misses by 173.0 ps. A balance on the extracted layout, by ECO,
        is still to come. The fourth routed tile is the same here (20 to 66 ps at SS); its
-       setup miss at sign-off, 154.3 ps, is led by the paths of row 30. From the fifth layout
-       on, the tree has buffers every 100 um (row 31).
+       setup miss at sign-off, 154.3 ps, is led by the paths of row 30.
      - ``make clocks-tile``, ``slack`` of the tile's sign-off, ``make flat-timing``
    * - 27
      - The tile's static drop, estimated on the first routed tile at the typical corner with
@@ -304,10 +303,12 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        9,755 ends open, so the earlier tree had met hold by a margin that any RTL change could
        take away.
      - serious
-     - Tree buffers every 100 um, a chain of buffers from the port to the root where it stands
-       far from the port, and the balance aimed at the 85th percentile of the register arrivals.
-       The changed netlist then came within 776 to 909 ps after the balance, and 30,034 hold
-       buffers met hold at the tree stage. On the frozen RTL (fifth layout) the registers come
-       within 576 to 682 ps, 17,141 hold buffers meet hold, and setup at SS after the tree
-       stage is -60.6 ps, against -138.1 ps for the earlier tree.
+     - None in this revision. Tree buffers every 100 um, a chain of buffers from the port to
+       the root where it stands far from the port, and the balance aimed at the 85th percentile
+       of the register arrivals met hold at the tree stage on the changed netlist (776 to 909
+       ps, 30,034 hold buffers). On the frozen RTL (fifth layout) they put the registers within
+       576 to 682 ps with 17,141 hold buffers, and took setup at SS from -138.1 to -60.6 ps
+       after the tree and from -208.0 to -168.2 ps at global route, but that layout's detailed
+       route left 21 shorts at the pass columns, so the default flow keeps the earlier tree
+       until the pass columns have more room.
      - tile clock tree stage (``cts_balance.txt``, ``cts_corners.txt``)

@@ -350,3 +350,23 @@ The tree stage put the registers within 576 to 682 ps after the balance (the roo
 port, so no chain was needed) and added 17,141 hold buffers. At global route 3,599 gcell edges
 exceed the adjusted capacity by 3,867 tracks, all with free tracks, against 6,208 on the second
 tile; the SLVT share is 30.5%.
+
+The detailed route left 19 violations after twelve iterations, the second call 13, and the two
+rounds of routing the marked nets afresh 17 and then 21: 15 shorts on M2, 4 end-of-line
+keep-outs and 2 end-of-line spacings, all at the pass columns of the north band (x = 206 and
+440 um, y = 363 um), between repeaters that lie a few tracks apart. The ECO stage's extraction
+refused the layout (RCX-0577, 29 faults), and the run stopped there. A diagnostic that moved the
+441 cells within 1 um of the markers by two sites and routed their 821 nets again went to 700
+violations and was stopped. The fourth tile, on the earlier tree, had routed clean at this
+stage (``route_again.txt``: 0).
+
+What the runs decided:
+
+- The earlier tree stays in the default flow (``2081e4b``), since its layouts route clean; the
+  new tree gains about 40 ps at global route and is held back until the pass columns have more
+  room. No fifth routed tile exists, and the fourth stays the tile's best layout.
+- The stage that routes marked nets again after the second call does so only with at most 300
+  violations left (``01ba36c``), as does the ECO stages' routing procedure, which the ECO and
+  timing stages now share (``6f69c66``, ``195b0e9``).
+- The response crossbar change is taken back, and the request path change is held back until
+  the same congestion is cleared (design review, row 30).
