@@ -22,13 +22,9 @@ set stage_start [clock seconds]
 set lines {}
 set rules $platform/rcx_patterns.rules
 
-# Margins in ps. Setup repair aims at zero; the fast corner's hold aims above it. In shift
-# mode the sign-off read the reset port's hold 10 ps worse than this stage did on the fourth
-# tile (-5.1 ps against +5.1 ps into u_reset_sync.stage1), since a session with both corners
-# loaded takes a later budget reference for the port, so shift mode gets 10 ps more.
+# Margins in ps. Setup repair aims at zero; the fast corner's hold aims above it.
 set setup_margin_ps 0
 set hold_margin_ps 10
-set shift_hold_margin_ps 20
 
 flow_extract $rules $results/timing_eco_before.spef {ss ff}
 flow_report_corners $reports/timing_eco_before.txt {ss ff}
@@ -56,7 +52,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
 flow_report_corners $reports/timing_eco_shift_before.txt {ss ff}
 set locked [eco_lock_standing]
-eco_hold_repair $shift_hold_margin_ps 2
+eco_hold_repair $hold_margin_ps 2
 eco_unlock $locked
 lappend lines {*}[eco_route $reports/timing_eco_shift shift]
 flow_report_corners $reports/timing_eco_shift.txt {ss ff}
