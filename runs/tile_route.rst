@@ -370,3 +370,16 @@ What the runs decided:
   timing stages now share (``6f69c66``, ``195b0e9``).
 - The response crossbar change is taken back, and the request path change is held back until
   the same congestion is cleared (design review, row 30).
+
+The flow of this revision on the fourth tile
+--------------------------------------------
+
+The ECO and timing stages, with their routing now in one shared procedure, were run again on
+the fourth tile's detailed route (``6_1_route``) in a build of their own. A first try of the
+timing stage with a shift-mode hold margin of 20 ps, meant for the reset port's 5.1 ps at FF
+that the sign-off reads and the flow does not, found 12,574 ends within that margin and stopped
+at its buffer limit (RSZ-0060) after 3,880 buffers; the margin went back to 10 ps
+(``bb4bb3c``). With it, both stages' reports (``eco.txt``, ``timing_eco.txt``,
+``timing_eco_after.txt``) equal the fourth tile's line for line, apart from the new lines that
+count the first call's violations (0 in each), so the shared procedure changes nothing on that
+layout.
