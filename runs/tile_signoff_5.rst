@@ -29,9 +29,10 @@ Fifth whole run (stopped)
 ``signoff run signoff/tile.toml -j 12 --record``, started with the machine otherwise idle; the
 layout trials of ``runs/tile_route.rst`` (Fifth layout) ran beside it on four to eight threads.
 It was stopped after 2 hours 45 minutes: the command's own process had grown to 40 GB and left 4
-GB of the machine's 47 GB free while DRC ran its windows (84 of them in 27 minutes), and the
-routing check and LVS had not begun their work. At that pace DRC alone would have needed about
-five more hours. It wrote no ``report.json``. The checks that had ended::
+GB of the machine's 47 GB free while DRC ran its windows (84 of 533 in about 27 minutes), and
+the routing check and LVS had not begun their work. At that pace DRC alone would have needed
+more than two hours more, and the routing check (94 minutes on its own) and LVS (which
+reported 1.8 hours into the third whole run) would have followed. It wrote no ``report.json``. The checks that had ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
