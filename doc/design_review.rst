@@ -312,3 +312,14 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        route left 21 shorts at the pass columns, so the default flow keeps the earlier tree
        until the pass columns have more room.
      - tile clock tree stage (``cts_balance.txt``, ``cts_corners.txt``)
+   * - 32
+     - The pass columns cross the north band at x = 206 and 440 um, and the horizontal layers
+       beside their upper ends (y = 350 to 380 um) carry the repeaters of the response flits
+       across them. The global route asks for up to 143% of what detailed routing can fill
+       there. The request path trial and the fifth layout left their detailed route faults at
+       those spots (2,013 and 21); where the crossbar trial's ECO faults lay was not read.
+     - serious
+     - None yet. It blocks the tree of row 31 and the request path of row 30. Candidates: a
+       partial placement blockage beside the upper ends of the columns, or the response output
+       registers kept nearer the response switch so that fewer repeaters cross the columns.
+     - tile global route (``global_route_congestion.rpt``), detailed route (``route_again.txt``)
