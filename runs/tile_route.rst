@@ -382,4 +382,5 @@ at its buffer limit (RSZ-0060) after 3,880 buffers; the margin went back to 10 p
 (``bb4bb3c``). With it, both stages' reports (``eco.txt``, ``timing_eco.txt``,
 ``timing_eco_after.txt``) equal the fourth tile's line for line, apart from the new lines that
 count the first call's violations (0 in each), so the shared procedure changes nothing on that
-layout.
+layout. The reroute, finish and GDS stages followed, and the final DEF is the fourth tile's,
+byte for byte, as is the final corner report.
