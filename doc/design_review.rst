@@ -5,8 +5,8 @@ The tile plan was checked before design work by working concrete cases through i
 counts against the floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows 1 to 9 come from the first review of the plan, rows 10 to 12 from the second,
-rows 13 to 21 were found while writing the AMU tile plan, and rows 22 to 29 came from the first
-placements, layouts and sign-off runs. Testbench runs are those of the top-level testbench, selected by
+rows 13 to 21 were found while writing the AMU tile plan, rows 22 to 32 came from the first
+placements, layouts and sign-off runs, and row 33 from reading the RTL against the interface. Testbench runs are those of the top-level testbench, selected by
 ``+test=NAME``, and the models run under ``make model``.
 
 .. list-table::
@@ -169,9 +169,9 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        sees the reset.
      - ``core_reset`` with the reset in each cycle of a snapshot transfer, ``reset_both``
    * - 19
-     - About 14,500 bank flops in 16 chains give 910 a chain, over the 900 target. About 23,400
-       top flops need 26 ``clk`` chains and one ``pclk`` chain, against the 16 of the interface
-       document.
+     - The first plan gave each level 16 scan chains. About 14,500 bank flops then give 910 a
+       chain, over the 900 target, and about 23,400 top flops need 26 ``clk`` chains and one
+       ``pclk`` chain.
      - moderate
      - The first synthesis confirmed it (14,721 bank flops). The bank has 20 chains (736 flops
        each after stitching) and the top 32, so the scan ports are 20 bits at the bank and 112
@@ -323,3 +323,12 @@ placements, layouts and sign-off runs. Testbench runs are those of the top-level
        partial placement blockage beside the upper ends of the columns, or the response output
        registers kept nearer the response switch so that fewer repeaters cross the columns.
      - tile global route (``global_route_congestion.rpt``), detailed route (``route_again.txt``)
+   * - 33
+     - ``presetn`` resets the APB side's synchronizer of the core reset to "out of reset". When
+       ``rst_n`` rises within about three ``pclk`` cycles after ``presetn``, the APB side may
+       never see that core reset, and a ``STATUS`` read set up in those cycles can complete
+       without ``apb_pslverr`` and read ``banks_ready`` = 0. Found by reading the RTL and in a
+       directed simulation outside the testbench.
+     - minor
+     - None after RTL freeze. The interface document states the case under APB registers.
+     - none; ``reset_both`` does not check ``banks_ready`` in this window

@@ -129,7 +129,11 @@ port                  dir    width  function
 ``scan_out``          out    112    one bit for each scan chain
 ====================  =====  =====  =============================================================
 
-Scan bits [31:0] are the top level's 32 chains, and bits [32+20b+c] are chain c of bank b. The pass
+``req<p>_credit`` and ``rsp<q>_valid`` are low from the edge at which ``req<p>_ready`` falls
+until it rises again.
+
+Scan bits [31:0] are the top level's 32 chains, of which chain 31 holds the APB block's ``pclk``
+flops and the others are on ``clk``, and bits [32+20b+c] are chain c of bank b. The pass
 stages are not reset, so ``pass_*_out`` is unknown until data has passed. ``scan_en`` and
 ``test_mode`` are held low in function.
 
@@ -171,13 +175,13 @@ to the first cycle in which ``rsp<q>_valid`` is high for its response. It counts
 edge, the launch edge and every edge between them, so a response launched n edges after the
 capture edge has a latency of n + 1.
 
-===============================================  ===========
-packet, with no other traffic                      cycles
-===============================================  ===========
-every present element in a different lane         12
-k elements in one lane (k = 2 to 4)               11 + k
-mask 0                                            at most 12
-===============================================  ===========
+===================================================================  ===========
+packet, with no other traffic                                        cycles
+===================================================================  ===========
+every present element in a different lane                            12
+k = the largest number of present elements in any one lane (2 to 4)  11 + k
+mask 0                                                               at most 12
+===================================================================  ===========
 
 The largest uncontended latency is 15 cycles, against the limit of 16 in the specification.
 
@@ -185,16 +189,21 @@ Throughput
 ----------
 
 With all four ports saturated by packets of four elements at uniform random addresses and banks,
-and credits returned at the timing above, each bank accepts a packet on at least 90% of cycles.
+and credits returned at the timing above, each bank accepts a packet on at least 90% of cycles,
+averaged over 100,000 cycles of the saturated workload.
 
 APB registers
 -------------
 
 The APB slave completes a transfer one cycle after ``apb_penable`` rises, with ``apb_pready``
-high, except for reads of core-domain registers, which wait for the snapshot described below.
-``apb_pslverr`` is high for an address that is not in the table, for a write to a read-only
-register, and for any access to a core-domain register while the core domain is in reset. Read
-data is 0 when ``apb_pslverr`` is high.
+high, except for reads of core-domain registers, which wait for the snapshot described below,
+and transfers set up before the slave leaves reset. The slave leaves reset at the second
+``pclk`` edge after ``presetn`` rises, or at the third if the release resolves late. A transfer
+whose setup phase ends at or before that edge is taken up in the cycle that starts there, so a
+transfer set up in the first ``pclk`` cycle after the rise has one wait state, or two if the
+release resolves late. ``apb_pslverr`` is high for an address that is not in the table, for a
+write to a read-only register, and for any access to a core-domain register while the core
+domain is in reset. Read data is 0 when ``apb_pslverr`` is high.
 
 ===========  =================  ======  =========  ===========================================
 offset       name               access  domain     contents
@@ -212,14 +221,24 @@ offset       name               access  domain     contents
 
 - Counters are 32 bits, wrap at 2^32, count while ``count_enable`` is set, and clear on the core
   reset and when ``clear_counters`` is written with 1.
+- ``REQ_COUNT<p>`` counts a packet at the edge after its capture edge. ``RSP_COUNT<q>`` counts at
+  the edge that ends a cycle with ``rsp<q>_valid`` high, and ``BANK_COUNT<b>`` at the edge that
+  ends the cycle in which the packet is presented to bank b.
 - ``CONFIG`` is held in the APB domain (reset by ``presetn`` to 0x1) and each bit is synchronized
   into the core domain. A write takes effect in the core domain within six core cycles after the
-  transfer ends. After a core reset the core domain uses the held value within three cycles.
+  transfer ends. A core reset does not clear the synchronized ``count_enable``, so a core reset
+  alone does not change which packets are counted.
 - A read of a core-domain register requests a snapshot of all counters and ``STATUS`` from the
   core domain, by a four-phase request and acknowledge, and completes when the snapshot has
-  arrived (within 6 APB cycles). The values of one snapshot are coherent with each other.
+  arrived (within 6 APB cycles). It returns the counters and ``STATUS`` as they stood at one core
+  edge between the start of its access phase and its completion, so the values of one snapshot
+  are coherent with each other.
 - A read of ``CONFIG`` returns the held value and needs no snapshot; while the core domain is in
   reset it completes with ``apb_pslverr``, as a write does.
+- ``banks_ready`` reads 1 on every read that completes without ``apb_pslverr``, except that a
+  read set up in the first three ``pclk`` cycles after ``presetn`` rises can read 0 when
+  ``rst_n`` rises in the same three cycles. ``presetn`` clears the slave's view of the core
+  reset, so such a core reset may not be seen in the APB domain at all.
 
 Resets
 ------
@@ -231,6 +250,8 @@ reset        what it does alone
 ===========  ==============================================================================
 ``rst_n``    Clears the whole core domain: ingress queues, switches, banks and credits, and
              drops every ``ready``. Data SRAM contents are kept but every packet held is lost.
+             On each word, the operations of lost packets that took effect are the first
+             ones in arrival order, and the others have no effect.
              The APB slave keeps its registers, and answers core-domain accesses with
              ``apb_pslverr`` while it sees the core domain in reset.
 ``presetn``  Clears the APB slave (``CONFIG`` back to 0x1, any transfer abandoned). The core
@@ -273,6 +294,8 @@ port                     dir    width  function
 
 - The top holds 128 credits for each bank from the cycle after it first samples ``req_ready``
   high. The bank never refuses a packet.
+- ``req_credit``, ``rsp_done_valid`` and ``rsp_valid`` are low from the edge at which
+  ``req_ready`` falls until it rises again.
 - ``rsp_done_valid`` is high once for each completed response. The top keeps, for each bank and
   port, the number of completed and not yet granted responses, and grants only while it is above
   zero.

@@ -63,8 +63,10 @@ ports                                                   clock  func     shift   
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``,          pclk   2,000    4,000
 ``apb_paddr``, ``apb_pwdata``
 ``apb_prdata``, ``apb_pready``, ``apb_pslverr``         pclk   2,000    4,000   6
-``scan_in``                                             clk    417      4,000
-``scan_out``                                            clk    417      4,000   6
+``scan_in`` except bit 31                               clk    417      4,000
+``scan_out`` except bit 31                              clk    417      4,000   6
+``scan_in[31]``                                         pclk   417      4,000
+``scan_out[31]``                                        pclk   417      4,000   6
 ``rst_n``                                               clk    bounded  4,000
 ``presetn``                                             pclk   bounded  4,000
 ======================================================  =====  =======  ======  ====
@@ -72,8 +74,8 @@ ports                                                   clock  func     shift   
 - Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L``.
 - In shift every output carries 6 fF.
 - The scan ports carry no data in function. We still give them half a core period outside, so
-  that the first and last flop of every chain stay timed in both modes. A chain of ``pclk``
-  flops is then held by the crossing bound below.
+  that the first and last flop of every chain stay timed in both modes. Bit 31 is the chain of
+  the APB block's ``pclk`` flops, so its two ports are timed on ``pclk``.
 - In function ``rst_n`` and ``presetn`` have no input delay. They are asynchronous and are
   bounded as the exceptions below describe. In shift the tester drives them like any other
   input.
