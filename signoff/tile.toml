@@ -65,7 +65,7 @@ reason = "the snapshot of the counters and STATUS is held in the core domain fro
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.rsp_flit"]
+from = ["u_bank*.rsp_flit[25]", "u_bank*.rsp_flit[26]", "u_bank*.rsp_flit[27]", "u_bank*.rsp_flit[28]", "u_bank*.rsp_flit[29]", "u_bank*.rsp_flit[30]", "u_bank*.rsp_flit[31]"]
 to = ["u_response_switch.g_output[*].flit"]
 reason = "only rsp_flit[25] to rsp_flit[31] of each bank cross here: the reserved response header bits, which the bank ties to 0 and whose timing view has no arc, so they read as asynchronous"
 
