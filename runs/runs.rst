@@ -42,6 +42,7 @@ tile   route    request path trial   n/a       n/a         n/a        n/a       
 tile   cts      fifth, frozen RTL    -60.6     -8,979      +1.7       n/a       n/a      n/a     tile_route.rst
 tile   groute   fifth, frozen RTL    -168.2    -42,940     -7.2       3,867     n/a      n/a     tile_route.rst
 tile   route    fifth, frozen RTL    n/a       n/a         n/a        n/a       21       n/a     tile_route.rst
+tile   signoff  crossings, 7 bits    n/a       n/a         n/a        n/a       n/a      n/a     tile_signoff_6.rst
 =====  =======  ===================  ========  ==========  =========  ========  =======  ======  ==================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the
