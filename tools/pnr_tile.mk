@@ -15,12 +15,14 @@ TILE_STAGE_TIMEOUT ?= 5400
 TILE_ROUTE_TIMEOUT ?= 10800
 # Nets that the router's checker, run afresh on the routed tile, marked (flow/tile/reroute.tcl)
 TILE_REROUTE_NETS ?= flow/tile/reroute_nets.txt
+# Ends that the sign-off's fast-corner sessions read short of hold (flow/tile/hold_pad.tcl)
+TILE_HOLD_ENDS ?= flow/tile/hold_ends.txt
 
 TILE_ENV := TILE_FLOW=$(CURDIR)/$(TILE_FLOW) TILE_RESULTS=$(abspath $(TILE_PNR)) \
   TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
   TILE_BANK_LEF=$(abspath $(TILE_BANK_LEF)) TILE_BANK_LIB_SS=$(abspath $(TILE_BANK_LIB_SS)) \
   TILE_BANK_LIB_FF=$(abspath $(TILE_BANK_LIB_FF)) TILE_THREADS=$(TILE_THREADS) TILE_ECO_STEPS=$(CURDIR)/tools/pnr_eco.tcl \
-  TILE_REROUTE_NETS=$(abspath $(TILE_REROUTE_NETS)) \
+  TILE_REROUTE_NETS=$(abspath $(TILE_REROUTE_NETS)) TILE_HOLD_ENDS=$(abspath $(TILE_HOLD_ENDS)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 # Each stage's inputs are hashed, and its .sha file is rewritten only when the hash changes, so
@@ -51,9 +53,11 @@ TILE_INPUTS_6_3_timing := $(TILE_COMMON) $(TILE_FLOW)/timing_eco.tcl $(TILE_FLOW
   tools/pnr_eco.tcl $(TILE_PNR)/6_2_eco.sha
 TILE_INPUTS_6_4_reroute := $(TILE_COMMON) $(TILE_FLOW)/reroute.tcl $(TILE_FLOW)/route_markers.tcl $(TILE_REROUTE_NETS) \
   $(TILE_PNR)/6_3_timing.sha
-TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_4_reroute.sha
+TILE_INPUTS_6_5_hold := $(TILE_COMMON) $(TILE_FLOW)/hold_pad.tcl $(TILE_FLOW)/eco_common.tcl $(TILE_FLOW)/fences.tcl \
+  $(TILE_FLOW)/route_markers.tcl tools/pnr_eco.tcl $(TILE_HOLD_ENDS) $(TILE_PNR)/6_4_reroute.sha
+TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_5_hold.sha
 
-TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route 6_1_route 6_2_eco 6_3_timing 6_4_reroute final
+TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route 6_1_route 6_2_eco 6_3_timing 6_4_reroute 6_5_hold final
 TILE_SCRIPT_1_floorplan := floorplan.tcl
 TILE_SCRIPT_2_pdn := pdn.tcl
 TILE_SCRIPT_3_1_scan := scan_stitch.tcl
@@ -66,6 +70,7 @@ TILE_SCRIPT_6_1_route := route_again.tcl
 TILE_SCRIPT_6_2_eco := eco.tcl
 TILE_SCRIPT_6_3_timing := timing_eco.tcl
 TILE_SCRIPT_6_4_reroute := reroute.tcl
+TILE_SCRIPT_6_5_hold := hold_pad.tcl
 TILE_SCRIPT_final := finish.tcl
 
 # The detailed route runs on more threads and for longer than the other stages.
@@ -79,9 +84,11 @@ TILE_STAGE_THREADS_6_3_timing := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_3_timing := $(TILE_ROUTE_TIMEOUT)
 TILE_STAGE_THREADS_6_4_reroute := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_4_reroute := $(TILE_ROUTE_TIMEOUT)
+TILE_STAGE_THREADS_6_5_hold := $(TILE_ROUTE_THREADS)
+TILE_STAGE_TIMEOUT_6_5_hold := $(TILE_ROUTE_TIMEOUT)
 
 .PHONY: floorplan-tile pdn-tile scan-tile place-tile groute-tile cts-tile global-route-tile route-tile \
-  eco-tile timing-eco-tile reroute-tile finish-tile gds-tile clocks-tile image-tile layout-tile ir-tile clean-tile tile-hash-force
+  eco-tile timing-eco-tile reroute-tile hold-tile finish-tile gds-tile clocks-tile image-tile layout-tile ir-tile clean-tile tile-hash-force
 
 floorplan-tile: $(TILE_PNR)/1_floorplan.odb
 pdn-tile: $(TILE_PNR)/2_pdn.odb
@@ -94,6 +101,7 @@ route-tile: $(TILE_PNR)/6_1_route.odb
 eco-tile: $(TILE_PNR)/6_2_eco.odb
 timing-eco-tile: $(TILE_PNR)/6_3_timing.odb
 reroute-tile: $(TILE_PNR)/6_4_reroute.odb
+hold-tile: $(TILE_PNR)/6_5_hold.odb
 finish-tile: $(TILE_PNR)/final.odb
 gds-tile: $(TILE_PNR)/final.gds
 image-tile: $(TILE_PNR)/tile_placed.png $(TILE_PNR)/tile_routed.png
@@ -113,7 +121,8 @@ $(TILE_PNR)/6_1_route.sha: $(TILE_PNR)/6_route.odb
 $(TILE_PNR)/6_2_eco.sha: $(TILE_PNR)/6_1_route.odb
 $(TILE_PNR)/6_3_timing.sha: $(TILE_PNR)/6_2_eco.odb
 $(TILE_PNR)/6_4_reroute.sha: $(TILE_PNR)/6_3_timing.odb
-$(TILE_PNR)/final.sha: $(TILE_PNR)/6_4_reroute.odb
+$(TILE_PNR)/6_5_hold.sha: $(TILE_PNR)/6_4_reroute.odb
+$(TILE_PNR)/final.sha: $(TILE_PNR)/6_5_hold.odb
 
 $(TILE_PNR)/%.sha: tile-hash-force
 	@mkdir -p $(TILE_PNR)/logs $(TILE_PNR)/reports
