@@ -1,9 +1,10 @@
 # HOLD PADS ON THE ENDS THAT THE SIGN-OFF READ SHORT
 # The sign-off times one corner a session and read hold at FF up to 10 ps worse than this flow,
-# with both corners loaded, on a few ends that the flow read as met (+5 ps). Those ends are
-# listed in TILE_HOLD_ENDS. Each one gets buffers ahead of the first load pin of its shortest
-# path, on that branch only, until the flow reads the target below. Other paths into the same
-# register, such as the SRAM data into the request switch's bank registers, keep their delay.
+# with both corners loaded, on a few ends that the flow read as met (+10 ps). Those ends are
+# listed in TILE_HOLD_ENDS. Every path into such an end that the flow reads under the target
+# below gets a buffer ahead of its first load pin, on that branch only. Padding the shortest
+# branch alone left the next one short at sign-off. Paths above the target, such as the SRAM
+# data into the request switch's bank registers, keep their delay.
 set ::clock_tree_built 1
 source $::env(TILE_FLOW)/setup.tcl
 load_design 6_4_reroute
@@ -15,8 +16,9 @@ set stage_start [clock seconds]
 set rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# Target in ps at FF, and the most buffers on one branch
-set target_ps 15
+# Target in ps at FF, and the most buffers on one branch. A pad that the flow read as 10 ps
+# gained 5 ps at sign-off.
+set target_ps 20
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_limit 4
 
@@ -70,6 +72,12 @@ proc hold_path {start end} {
     -corner ff -group_path_count 1]
 }
 
+# Hold paths into end at FF under the target, one for each branch
+proc short_paths {end target_ps} {
+  return [find_timing_paths -path_delay min -to [get_pins $end] -corner ff -group_path_count 64 \
+    -endpoint_path_count 64 -unique_paths_to_endpoint -slack_max $target_ps]
+}
+
 # The first load pin on the path, where a pad delays this branch alone
 proc branch_pin {path} {
   foreach point [lrange [get_property $path points] 1 end] {
@@ -85,7 +93,7 @@ proc slack_ps {path} {
   return [expr {[get_property $path slack] * 1.0}]
 }
 
-# One round: each listed end short of the target gets one more buffer
+# One round: each branch short of the target into a listed end gets one more buffer
 proc pad_round {ends target_ps pad_cell pad_limit counts_name} {
   upvar 1 $counts_name counts
   set added 0
@@ -95,21 +103,24 @@ proc pad_round {ends target_ps pad_cell pad_limit counts_name} {
     }
     foreach pair $pairs {
       lassign $pair end start
-      set path [hold_path $start $end]
-      if {$path eq ""} {
+      if {[hold_path $start $end] eq ""} {
         error "no hold path from $start to $end in $mode"
       }
-      if {[slack_ps $path] >= $target_ps} {
-        continue
+      set pins {}
+      foreach path [short_paths $end $target_ps] {
+        set pin [get_full_name [branch_pin $path]]
+        if {$pin in $pins} {
+          continue
+        }
+        lappend pins $pin
+        if {[dict exists $counts $pin] && [dict get $counts $pin] >= $pad_limit} {
+          continue
+        }
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] -buffer_name hold_pad \
+          -net_name hold_pad
+        dict incr counts $pin
+        incr added
       }
-      set key "$mode $end"
-      if {[dict exists $counts $key] && [dict get $counts $key] >= $pad_limit} {
-        continue
-      }
-      set pin [branch_pin $path]
-      insert_buffer -buffer_cell $pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
-      dict incr counts $key
-      incr added
     }
     if {$mode eq "shift"} {
       shift_mode 0
@@ -126,7 +137,7 @@ proc end_lines {ends tag} {
     }
     foreach pair $pairs {
       lassign $pair end start
-      set path [hold_path $start $end]
+      set path [find_timing_paths -path_delay min -to [get_pins $end] -corner ff -group_path_count 1]
       set setup [find_timing_paths -path_delay max -to [get_pins $end] -corner ss -group_path_count 1]
       lappend lines [format "%s %s %s hold_ff_ps %.1f setup_ss_ps %.1f" $tag $mode $end [slack_ps $path] \
         [slack_ps $setup]]
@@ -142,10 +153,10 @@ flow_extract $rules $results/hold_pad_before.spef {ss ff}
 set lines [end_lines $ends before]
 set cells_before [llength [$block getInsts]]
 
-# PADS IN TWO ROUNDS
+# PADS IN ROUNDS
 # Each round is routed and extracted before the next reads the ends again.
 set counts {}
-foreach round {1 2} {
+foreach round {1 2 3} {
   set added [pad_round $ends $target_ps $pad_cell $pad_limit counts]
   lappend lines "round${round}_pads $added"
   if {$added == 0} {
