@@ -238,3 +238,12 @@ on the third tile. No loaded net lacks parasitics. Across the banks' ports hold 
 every session (at least +23.3 ps); setup out of the banks misses at SS by up to 108.2 ps
 (``u_bank2``'s ``u_assembly.output_valid`` into the response crossbar), 4.4 ps better flat
 than with the views.
+
+Fourth tile with hold pads
+--------------------------
+
+``make flat-timing`` on the fourth tile with the 25 hold pads of ``0d449b5`` and the rebuilt
+banks gives the fourth tile's figures within 0.1 ps: SS ``func`` setup -183.1 ps (1,623 ends)
+and hold -29.2 ps (268), SS ``shift`` hold -26.0 ps (199), and both FF sessions pass (hold
++3.9 ps in ``func`` and +4.8 ps in ``shift``). The pads lie on paths that flat timing already
+read as met.

@@ -14,6 +14,7 @@ bank   place    CI netlist           +42.1     0           +8.1       0         
 bank   route    final                +23.4     0           +4.3       0         0        11,121  bank_place.rst
 bank   signoff  first whole run      +29.0     0           +3.8       0         0        11,121  bank_signoff_1.rst
 bank   signoff  third whole run      +37.0     0           +3.0       406       0        10,974  bank_signoff_3.rst
+bank   signoff  fourth, rebuilt      +37.0     0           +3.0       n/a       0        10,974  bank_signoff_4.rst
 tile   place    flat netlist         -1,081.7  -2,220,000  n/a        80,153    n/a      n/a     tile_place.rst
 tile   place    central fence (a3)   -157.2    -137,805    -11.1      304,529   n/a      20,878  tile_place.rst
 tile   place    SRAMs packed (a4)    -155.2    -69,200     -11.2      276,621   n/a      n/a     tile_place.rst
@@ -43,6 +44,9 @@ tile   cts      fifth, frozen RTL    -60.6     -8,979      +1.7       n/a       
 tile   groute   fifth, frozen RTL    -168.2    -42,940     -7.2       3,867     n/a      n/a     tile_route.rst
 tile   route    fifth, frozen RTL    n/a       n/a         n/a        n/a       21       n/a     tile_route.rst
 tile   signoff  crossings, 7 bits    n/a       n/a         n/a        n/a       n/a      n/a     tile_signoff_6.rst
+tile   signoff  fourth, rebuilt      -154.3    -49,080     -5.1       n/a       n/a      n/a     tile_signoff_6.rst
+tile   hold     8 pads, --only       -154.3    n/a         -0.1       n/a       0        n/a     tile_route.rst
+tile   hold     25 pads, --only      -154.3    -49,080     +0.1       n/a       0        25,570  tile_signoff_6.rst
 =====  =======  ===================  ========  ==========  =========  ========  =======  ======  ==================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the

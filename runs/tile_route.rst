@@ -384,3 +384,36 @@ at its buffer limit (RSZ-0060) after 3,880 buffers; the margin went back to 10 p
 count the first call's violations (0 in each), so the shared procedure changes nothing on that
 layout. The reroute, finish and GDS stages followed, and the final DEF is the fourth tile's,
 byte for byte, as is the final corner report.
+
+Fourth tile with hold pads
+--------------------------
+
+The sign-off's fast-corner sessions on the fourth tile, rebuilt from a clean checkout at
+``dbf4f70`` (``runs/tile_signoff_6.rst``), found hold missed on 7 ends in ``func`` and 8 in
+``shift``: the request switch's bank registers fed from the list slots (-0.9 ps at worst) in
+both modes, and ``rst_n`` into ``u_reset_sync.stage1`` (-5.1 ps) in ``shift``. The timing
+stage's hold repair works at a 10 ps margin but only on ends that miss, and the flow, with both
+corners in one session, read these ends at +10.1 to +11.2 ps and the reset at +9.8 ps, so it
+never touched them. A global margin of 20 ps had found 12,574 ends within it (previous
+section), so a stage after the reroute, ``6_5_hold`` (``flow/tile/hold_pad.tcl``), pads only
+the listed ends (``flow/tile/hold_ends.txt``, written by ``scripts/hold_ends.py`` from the
+sessions' ``sta.tsv``), each with a ``BUFx2_ASAP7_75t_L`` ahead of the first load pin of a
+short path, so that the ingress SRAM data into the same registers keeps its delay.
+
+==================================  ======  ====================  ==========================
+stage version                       pads    flow, FF, listed      sign-off, FF, ``func``
+                                            ends (ps)
+==================================  ======  ====================  ==========================
+none (fourth tile)                  0       +9.8 to +11.2         -0.9 ps, 7 ends
+shortest path of each end, 15 ps    8       +19.2 to +22.6        -0.055 ps, 1 end
+every path under 20 ps              25      +20.0 to +28.3        see below
+==================================  ======  ====================  ==========================
+
+The first version padded the shortest path of each end. The sign-off's ``func`` FF session then
+read the padded paths at +4.1 to +4.4 ps, so a pad that the flow reads as 10 ps gained about 5 ps
+there, and ``u_request_switch.g_bank[2].flit[282]`` missed by 0.055 ps from another list slot
+(port 1's) that had not been padded; that run was stopped once this was read. The second pads
+every path into a listed end that the flow reads under 20 ps: 24 buffers in a first round and
+one more on the reset in a second, routed with no router violation (``hold_pad.txt``). The
+flow's corners stay as on the fourth tile (setup -160.4 ps at SS, hold +5.1 ps at FF), setup at
+the padded ends is unchanged, and the tile's floorplan, SLVT and scan checks pass on it.

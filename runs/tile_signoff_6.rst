@@ -34,3 +34,85 @@ entry                                    bank bits exempt                crossin
 ``u_bank*.rsp_flit`` (before)            4 x 288                         not recorded
 ``u_bank*.rsp_flit[25]`` to ``[31]``     4 x 7                           112
 =======================================  ==============================  ====================
+
+Power and IR drop, tried again
+------------------------------
+
+``signoff run signoff/tile.toml -j 4 --only power,ir``, in its own folder, stopped as with the
+earlier versions, after 28 minutes::
+
+    OPEN  power        0 of 1 items passed, 1696 s
+            error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a
+            power above zero
+    OPEN  ir           0 of 1 items passed, 1696 s
+
+Both rows stay in ``signoff/pending`` as faults of the command ('tool:').
+
+Timing checks on the routed tile
+--------------------------------
+
+``signoff run signoff/tile.toml -j 4 --only parasitics,corners,slack,clocks,electrical,sdc,
+constrained,exceptions,goals``, in its own folder. The six timing sessions ran one at a time in
+about 66 minutes; then the checks reported::
+
+    PASS  electrical   13 of 13 items passed, 4139 s
+    OPEN  slack        33 of 36 items passed, 4146 s
+            fail setup/func/SS: -0.15433 ns (at least 0), u_request_switch.bank_credit[17]$_DFF_P_/QN
+            to u_ingress1.g_sram[1].u_sram.u_macro/raddr_in[0]; 1276 of 51491 endpoints miss
+            fail hold/func/FF: -0.000945 ns (at least 0), u_request_switch.g_port_lists[1].g_list[3].slot0[107]$_DFF_P_/QN
+            to u_request_switch.g_bank[3].flit[107]$_DFF_P_/D; 7 of 51484 endpoints miss
+            fail hold/shift/FF: -0.005116 ns (at least 0), rst_n to u_reset_sync.stage1$_DFF_P_/D;
+            8 of 51462 endpoints miss
+    PASS  parasitics   3 of 3 items passed, 4153 s
+    PASS  corners      11 of 11 items passed, 4154 s
+
+Clocks, sdc, constrained, exceptions and goals did not report. After the timing sessions the
+command ran an audit session a mode on one core: ``func`` (SS) ended after 113 minutes, and
+``shift`` had run for more than an hour when the run was stopped to end the working session.
+
+The slack figures equal those of the fourth tile's earlier runs in every digit, as the
+rebuilt layout is the same. The session reports give the hold ends that the next layout pads
+(``runs/tile_route.rst``, Fourth tile with hold pads): in ``shift`` the 8 ends are the reset
+and the same 7 bank registers as in ``func``.
+
+Slack on the tile with hold pads
+--------------------------------
+
+``signoff run signoff/tile.toml -j 4 --only slack,electrical``, in its own folder, on the fourth
+tile with the 25 hold pads of ``0d449b5`` (``runs/tile_route.rst``, Fourth tile with hold
+pads)::
+
+    PASS  electrical   13 of 13 items passed, 3372 s
+    OPEN  slack        35 of 36 items passed, 3373 s
+            fail setup/func/SS: -0.15433 ns (at least 0), u_request_switch.bank_credit[17]$_DFF_P_/QN
+            to u_ingress1.g_sram[1].u_sram.u_macro/raddr_in[0]; 1276 of 51491 endpoints miss
+    figures: period_ns=0.833 setup_slack_ns=-0.15433 hold_slack_ns=5.1e-05
+
+===========  ===================  ===================  ===================
+session      hold, fourth tile    hold, 8 pads         hold, 25 pads
+===========  ===================  ===================  ===================
+func SS      +14.8 ps             +14.8 ps             +14.8 ps
+func TT      +10.2 ps             not run              +10.2 ps
+func FF      -0.9 ps, 7 ends      -0.055 ps, 1 end     +0.051 ps
+shift SS     +14.8 ps             not run              +14.8 ps
+shift TT     +10.2 ps             not run              +10.2 ps
+shift FF     -5.1 ps, 8 ends      not run              +0.051 ps
+===========  ===================  ===================  ===================
+
+Hold is met in both modes at every corner, and setup at SS in ``func`` is where it was
+(-154.3 ps); the pads changed no setup figure. The reset into ``u_reset_sync.stage1`` went from
+-5.1 to +13.3 ps in ``shift`` with two pads. The margin at FF is thin: the worst end is now
+``u_request_switch.g_bank[2].flit[11]`` from port 2's list slot (+0.051 ps), an end that was
+not listed, and 24 of the request switch's bank registers lie within 3 ps in each mode, where
+the flow reads them 10 to 15 ps better. A later layout that moves these registers can miss
+again by a few picoseconds.
+
+Other checks on this layout: ``--only equiv,rtl,structure,placement`` passed on the first
+padded tile (8 pads) and again on the 25 pads (equiv 6 of 6, rtl 6 of 6, structure 7 of 7,
+placement 4 of 4; cell area 25,570 um2). The project's floorplan, SLVT, scan
+shift and IR checks pass on it (SLVT 31.2% of 178,358 cells, 112 chains of up to 776 flops, IR
+1.459% of VDD and 1.509% of VSS), and flat timing gives the fourth tile's figures within 0.1 ps
+(``runs/flat_timing.rst``). The routing check, DRC and LVS were not run on the padded layout.
+
+The bank was signed off again on this machine (``runs/bank_signoff_4.rst``), so the tile's IR
+estimate could read its power.
