@@ -66,9 +66,30 @@ about 66 minutes; then the checks reported::
     PASS  parasitics   3 of 3 items passed, 4153 s
     PASS  corners      11 of 11 items passed, 4154 s
 
-Clocks, sdc, constrained, exceptions and goals did not report. After the timing sessions the
-command ran an audit session a mode on one core: ``func`` (SS) ended after 113 minutes, and
-``shift`` had run for more than an hour when the run was stopped to end the working session.
+After the timing sessions the command ran one audit session a mode on a single core, which
+took 113 minutes for ``func`` and about 80 for ``shift``. The run ended after 4 hours 24 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 15810 s
+    FAIL  clocks       11 of 16 items passed, 15811 s
+            fail port_skew/func/SS/clk: 0.11619 ns (at most 0.04165),
+            u_response_switch.output_valid[0]$_SDFF_PP0_/CLK at 0.6883, mean 0.5721; 1 of 4632
+            port registers over
+            fail slew/func/TT: 60.972 ps (at most 60),
+            u_request_switch.g_port_lists[2].g_list[3].slot0[163]$_DFF_P_/CLK; 2 of 23998 pins over
+            fail port_skew/func/TT/clk: 0.094195 ns, fail port_skew/func/FF/clk: 0.082831 ns (same
+            register), fail slew/shift/TT: 60.972 ps (same pins)
+    PASS  constrained  19 of 19 items passed, 15811 s
+    PASS  sdc          23 of 23 items passed, 15814 s
+    ERROR goals        0 of 3 items passed, 0 s
+            error tile_aspect: this run measured no figure die_width_um
+    SIGNOFF FAIL tile (not signed off): 6 passed; failed: clocks, goals; open: slack
+
+This is the first time clocks, sdc, constrained and exceptions reported on a routed tile. The
+port register of ``rsp0_valid`` is clocked late by the clock buffer that the timing stage puts
+half-way on the gated clock of the response switch's ``u_gate_valid`` (for that gate's slew);
+it now stands in ``signoff/pending`` as ``tile:clocks`` with the two clock pins over the slew
+limit at TT. The goals need the die width and the testbench figures, which only the placement
+and bench checks of the same run measure, so they can be judged only in a whole run.
 
 The slack figures equal those of the fourth tile's earlier runs in every digit, as the
 rebuilt layout is the same. The session reports give the hold ends that the next layout pads
