@@ -6,8 +6,9 @@ counts against the floorplan, budgets across boundaries and corners, the clock a
 and the design's own hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows 1 to 9 come from the first review of the plan, rows 10 to 12 from the second,
 rows 13 to 21 were found while writing the AMU tile plan, rows 22 to 32 came from the first
-placements, layouts and sign-off runs, and row 33 from reading the RTL against the interface. Testbench runs are those of the top-level testbench, selected by
-``+test=NAME``, and the models run under ``make model``.
+placements, layouts and sign-off runs, and rows 33 and 34 from reading the RTL against the
+interface. Testbench runs are those of the top-level testbench, selected by ``+test=NAME``, and
+the models run under ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +333,14 @@ placements, layouts and sign-off runs, and row 33 from reading the RTL against t
      - minor
      - None after RTL freeze. The interface document states the case under APB registers.
      - none; ``reset_both`` does not check ``banks_ready`` in this window
+   * - 34
+     - The same synchronizer with ``rst_n`` held low: after ``presetn`` rises, it shows the core
+       reset only at the second ``pclk`` edge after the APB slave leaves reset. A ``CONFIG``
+       write or read whose setup phase ends at or before that edge completes without
+       ``apb_pslverr``, and the write changes the held value. A snapshot read set up there
+       waits and then ends with ``apb_pslverr``. Found by reading the RTL.
+     - minor
+     - None after RTL freeze; no requirement is broken, since the slave and the ``CONFIG``
+       register are out of reset when they take the write and the core takes the held value
+       when it leaves reset. The interface document states the limit under APB registers.
+     - none; no testbench test sets up a transfer in this window with ``rst_n`` low

@@ -202,8 +202,14 @@ and transfers set up before the slave leaves reset. The slave leaves reset at th
 whose setup phase ends at or before that edge is taken up in the cycle that starts there, so a
 transfer set up in the first ``pclk`` cycle after the rise has one wait state, or two if the
 release resolves late. ``apb_pslverr`` is high for an address that is not in the table, for a
-write to a read-only register, and for any access to a core-domain register while the core
-domain is in reset. Read data is 0 when ``apb_pslverr`` is high.
+write to a read-only register, and for any access to a core-domain register while the slave
+sees the core domain in reset. Read data is 0 when ``apb_pslverr`` is high. The slave sees the
+core reset through a synchronizer that ``presetn`` clears, so it refuses nothing for a core
+reset in a transfer whose setup phase ends at or before the second ``pclk`` edge after it
+leaves reset: the first three ``pclk`` cycles after ``presetn`` rises, or four if the release
+resolves late. A ``CONFIG`` access there completes normally, and the core domain uses a value
+written there once it leaves reset. A snapshot read there waits, and ends with
+``apb_pslverr`` if the slave then sees the core domain in reset.
 
 ===========  =================  ======  =========  ===========================================
 offset       name               access  domain     contents
@@ -233,8 +239,8 @@ offset       name               access  domain     contents
   arrived (within 6 APB cycles). It returns the counters and ``STATUS`` as they stood at one core
   edge between the start of its access phase and its completion, so the values of one snapshot
   are coherent with each other.
-- A read of ``CONFIG`` returns the held value and needs no snapshot; while the core domain is in
-  reset it completes with ``apb_pslverr``, as a write does.
+- A read of ``CONFIG`` returns the held value and needs no snapshot; while the slave sees the
+  core domain in reset it completes with ``apb_pslverr``, as a write does.
 - ``banks_ready`` reads 1 on every read that completes without ``apb_pslverr``, except that a
   read set up in the first three ``pclk`` cycles after ``presetn`` rises can read 0 when
   ``rst_n`` rises in the same three cycles. ``presetn`` clears the slave's view of the core
