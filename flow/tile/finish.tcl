@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(TILE_FLOW)/setup.tcl
-load_design 6_5_hold
+load_design 6_6_clock
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
