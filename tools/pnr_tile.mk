@@ -55,9 +55,11 @@ TILE_INPUTS_6_4_reroute := $(TILE_COMMON) $(TILE_FLOW)/reroute.tcl $(TILE_FLOW)/
   $(TILE_PNR)/6_3_timing.sha
 TILE_INPUTS_6_5_hold := $(TILE_COMMON) $(TILE_FLOW)/hold_pad.tcl $(TILE_FLOW)/eco_common.tcl $(TILE_FLOW)/fences.tcl \
   $(TILE_FLOW)/route_markers.tcl tools/pnr_eco.tcl $(TILE_HOLD_ENDS) $(TILE_PNR)/6_4_reroute.sha
-TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_5_hold.sha
+TILE_INPUTS_6_6_clock := $(TILE_COMMON) $(TILE_FLOW)/clock_eco.tcl $(TILE_FLOW)/eco_common.tcl $(TILE_FLOW)/fences.tcl \
+  $(TILE_FLOW)/route_markers.tcl flow/scripts/clock_report.tcl tools/pnr_eco.tcl $(TILE_PNR)/6_5_hold.sha
+TILE_INPUTS_final := $(TILE_COMMON) $(TILE_FLOW)/finish.tcl $(TILE_PNR)/6_6_clock.sha
 
-TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route 6_1_route 6_2_eco 6_3_timing 6_4_reroute 6_5_hold final
+TILE_STAGES := 1_floorplan 2_pdn 3_1_scan 3_2_place 3_3_groute 4_cts 5_groute 6_route 6_1_route 6_2_eco 6_3_timing 6_4_reroute 6_5_hold 6_6_clock final
 TILE_SCRIPT_1_floorplan := floorplan.tcl
 TILE_SCRIPT_2_pdn := pdn.tcl
 TILE_SCRIPT_3_1_scan := scan_stitch.tcl
@@ -71,6 +73,7 @@ TILE_SCRIPT_6_2_eco := eco.tcl
 TILE_SCRIPT_6_3_timing := timing_eco.tcl
 TILE_SCRIPT_6_4_reroute := reroute.tcl
 TILE_SCRIPT_6_5_hold := hold_pad.tcl
+TILE_SCRIPT_6_6_clock := clock_eco.tcl
 TILE_SCRIPT_final := finish.tcl
 
 # The detailed route runs on more threads and for longer than the other stages.
@@ -86,9 +89,11 @@ TILE_STAGE_THREADS_6_4_reroute := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_4_reroute := $(TILE_ROUTE_TIMEOUT)
 TILE_STAGE_THREADS_6_5_hold := $(TILE_ROUTE_THREADS)
 TILE_STAGE_TIMEOUT_6_5_hold := $(TILE_ROUTE_TIMEOUT)
+TILE_STAGE_THREADS_6_6_clock := $(TILE_ROUTE_THREADS)
+TILE_STAGE_TIMEOUT_6_6_clock := $(TILE_ROUTE_TIMEOUT)
 
 .PHONY: floorplan-tile pdn-tile scan-tile place-tile groute-tile cts-tile global-route-tile route-tile \
-  eco-tile timing-eco-tile reroute-tile hold-tile finish-tile gds-tile clocks-tile image-tile layout-tile ir-tile clean-tile tile-hash-force
+  eco-tile timing-eco-tile reroute-tile hold-tile clock-eco-tile finish-tile gds-tile clocks-tile image-tile layout-tile ir-tile clean-tile tile-hash-force
 
 floorplan-tile: $(TILE_PNR)/1_floorplan.odb
 pdn-tile: $(TILE_PNR)/2_pdn.odb
@@ -102,6 +107,7 @@ eco-tile: $(TILE_PNR)/6_2_eco.odb
 timing-eco-tile: $(TILE_PNR)/6_3_timing.odb
 reroute-tile: $(TILE_PNR)/6_4_reroute.odb
 hold-tile: $(TILE_PNR)/6_5_hold.odb
+clock-eco-tile: $(TILE_PNR)/6_6_clock.odb
 finish-tile: $(TILE_PNR)/final.odb
 gds-tile: $(TILE_PNR)/final.gds
 image-tile: $(TILE_PNR)/tile_placed.png $(TILE_PNR)/tile_routed.png
@@ -122,7 +128,8 @@ $(TILE_PNR)/6_2_eco.sha: $(TILE_PNR)/6_1_route.odb
 $(TILE_PNR)/6_3_timing.sha: $(TILE_PNR)/6_2_eco.odb
 $(TILE_PNR)/6_4_reroute.sha: $(TILE_PNR)/6_3_timing.odb
 $(TILE_PNR)/6_5_hold.sha: $(TILE_PNR)/6_4_reroute.odb
-$(TILE_PNR)/final.sha: $(TILE_PNR)/6_5_hold.odb
+$(TILE_PNR)/6_6_clock.sha: $(TILE_PNR)/6_5_hold.odb
+$(TILE_PNR)/final.sha: $(TILE_PNR)/6_6_clock.odb
 
 $(TILE_PNR)/%.sha: tile-hash-force
 	@mkdir -p $(TILE_PNR)/logs $(TILE_PNR)/reports
