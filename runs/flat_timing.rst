@@ -247,3 +247,14 @@ banks gives the fourth tile's figures within 0.1 ps: SS ``func`` setup -183.1 ps
 and hold -29.2 ps (268), SS ``shift`` hold -26.0 ps (199), and both FF sessions pass (hold
 +3.9 ps in ``func`` and +4.8 ps in ``shift``). The pads lie on paths that flat timing already
 read as met.
+
+Tile with the clock stage
+-------------------------
+
+``make flat-timing`` on the tile rebuilt with the clock stage at ``90ec800``
+(``runs/tile_route.rst``, Clock stage) and the same banks: SS ``func`` setup -183.1 ps
+(1,620 ends) and hold -29.3 ps (269 ends), SS ``shift`` hold -26.1 ps (201), and both FF
+sessions pass (hold +3.9 ps in ``func`` and +4.8 ps in ``shift``). The register of
+``rsp0_valid`` now launches about 110 ps earlier at SS; in a copy of the SS ``func`` session
+with two more reports, its port reads +106.7 ps of hold and +131.0 ps of setup flat. Which hold
+ends are new at SS was not read.

@@ -417,3 +417,52 @@ every path into a listed end that the flow reads under 20 ps: 24 buffers in a fi
 one more on the reset in a second, routed with no router violation (``hold_pad.txt``). The
 flow's corners stay as on the fourth tile (setup -160.4 ps at SS, hold +5.1 ps at FF), setup at
 the padded ends is unchanged, and the tile's floorplan, SLVT and scan checks pass on it.
+
+Clock stage
+-----------
+
+The sign-off's clock check of the fourth tile (``runs/tile_signoff_6.rst``) missed on two
+items. The register of ``rsp0_valid``, ``u_response_switch.output_valid[0]``, was clocked
+116.2 ps after the mean of the ``clk`` port registers at SS, against 41.65 ps, and two clock pins
+of the request switch's list slots read 60.97 ps of slew at TT, against 60 ps. Read on the
+hold-padded tile with the flow's extraction at SS:
+
+- The register is the only load of the response switch's clock gate ``u_gate_valid``, an
+  ``ICGx2`` at (285.6, 244.1) um, which clocks it from the register tree's leaf at 490.5 ps.
+  The gated clock leaves the gate with 137.6 ps of slew, reaches the buffer that the timing
+  stage put half-way for slew (``buf552022``, 618.7 ps at its output), and then runs through
+  four buffers of the tree builder that stand beside the register at (177.7, 367.2) um, each
+  with one load: 81.7 ps of clock for no fanout, and 717.5 ps at the register against a mean
+  of 605.7 ps.
+- The nine slot registers of one leaf (``clknet_leaf_8_u_request_switch__12800_``, port 2,
+  list 3) hang on a ``BUFx8``; the four furthest read 74.6 to 76.1 ps at SS and 59.5 to
+  61.3 ps at TT. Their hold margin at FF is 19.6 ps or more and their setup margin at SS 159 ps
+  or more, so an earlier edge there costs nothing.
+
+A stage after the hold pads, ``6_6_clock`` (``flow/tile/clock_eco.tcl``), takes the chain of
+one-load tree buffers off the clock of each ``clk`` port register more than 30 ps after the
+mean, sizes up the clock gate that then drives it alone to ``ICGx4``, and sizes up the driver of
+each leaf with a register clock pin over 68 ps at SS by one step. On the hold-padded tile it
+removed the four buffers, sized the gate and sized the leaf driver to ``BUFx12f``; the ECO
+session routed 29 nets with no router violation (``clock_eco.txt``):
+
+============================================  ===============  ===============
+flow figure (SS unless named)                 before           after
+============================================  ===============  ===============
+``rsp0_valid`` register clock                 717.5 ps         607.6 ps
+port registers from the mean, worst           111.8 ps         38.5 ps
+clock pins over 68 ps                         4                0
+leaf's worst clock pin at SS, at TT           76.1, 61.3 ps    61.7, under 55 ps
+setup into the register, out to the port      115.6, 16.1 ps   30.1, 115.3 ps
+setup WNS, hold WNS at FF                     -160.4, +5.1 ps  -160.4, +5.1 ps
+============================================  ===============  ===============
+
+The stage ran first from a copy of the hold-padded database, and then in a whole rebuild of the
+tile with ``make layout-tile`` at ``90ec800`` (43 minutes of stages, the 6_6_clock stage 25 s),
+whose final DEF equals the copy's byte for byte. The two GDS files, compared record by record,
+differ only in the dates of the library and of its 223 cells.
+
+On the rebuilt tile the project's floorplan checks pass at each stage, SLVT is 31.2% of 178,354
+cells, a shift runs through all 112 chains (82,882 flops, longest 776), and the IR estimate reads
+1.459% of VDD and 1.509% of VSS, all as before the stage. The sign-off's runs on this layout are
+in ``runs/tile_signoff_7.rst``, flat timing in ``runs/flat_timing.rst``.
