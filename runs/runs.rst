@@ -47,6 +47,9 @@ tile   signoff  crossings, 7 bits    n/a       n/a         n/a        n/a       
 tile   signoff  fourth, rebuilt      -154.3    -49,080     -5.1       n/a       n/a      n/a     tile_signoff_6.rst
 tile   hold     8 pads, --only       -154.3    n/a         -0.1       n/a       0        n/a     tile_route.rst
 tile   hold     25 pads, --only      -154.3    -49,080     +0.1       n/a       0        25,570  tile_signoff_6.rst
+tile   clock    clock stage          -160.4    -58,829     +5.1       n/a       0        n/a     tile_route.rst
+tile   signoff  clock stage, --only  -154.3    -48,980     +0.1       n/a       0        25,569  tile_signoff_7.rst
+bank   signoff  fifth, GDS again     +37.0     0           +3.0       n/a       0        10,974  bank_signoff_5.rst
 =====  =======  ===================  ========  ==========  =========  ========  =======  ======  ==================
 
 The first synthesis of both levels is recorded in synthesis.rst. n/a marks a figure that the

@@ -466,3 +466,4 @@ On the rebuilt tile the project's floorplan checks pass at each stage, SLVT is 3
 cells, a shift runs through all 112 chains (82,882 flops, longest 776), and the IR estimate reads
 1.459% of VDD and 1.509% of VSS, all as before the stage. The sign-off's runs on this layout are
 in ``runs/tile_signoff_7.rst``, flat timing in ``runs/flat_timing.rst``.
+Picture of the tile with the clock stage: pictures/tile_routed.png.
